@@ -1,0 +1,88 @@
+# Levanter-LC top: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 26000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x128 = 4.0
+
+[timing]
+max_delay_ns = 0.9
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.941177
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk_bus"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk_reg"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+[[timing.port]]
+name = "lnk*"
+modes = ["func"]
+input_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = "imp*"
+modes = ["func"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "nbr_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+[[goal]]
+figure = "bench_samples_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 8
