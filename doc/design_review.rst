@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: register ranks against the latency limit, frame timing of the
+noise vector, pivots of rounded targets, seeds, estimator dwell, resets at
+each phase of an access, the floorplan's outline and the port budgets. Each
+row below is a case that broke the plan, with the fix now in the
+specification and the test or run that must show it. Rows R13 to R17 come from
+a second reading of the plan, in which nothing was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The stage table had nine register ranks, so a sample driven in cycle n
+       came out in cycle n+9, over the limit of 8.
+     - high
+     - Add and saturate share the last stage with the output register, which
+       gives eight ranks, E0 to E7, counted pin to pin.
+     - testbench ``FIGURE latency_cycles`` and the latency check of every
+       sample in every run
+   * - R2
+     - The active noise vector loaded at E1 but was used at S3. With
+       back-to-back frames the last antenna of frame n took frame n+1's
+       vector, and its correlation with the other antennas fell from 0.9 to
+       about 0.
+     - high
+     - The vector loads at E2, in step with the factor registers, from a
+       frame-start bit piped one stage.
+     - testbench bit-exact checks with back-to-back frames; the model's
+       covariance test over all four antennas
+   * - R3
+     - A zero target and a rank-one target have a zero pivot and were
+       rejected as not positive definite, and with 16-bit rounding most
+       rank-one targets had a slightly negative pivot.
+     - high
+     - Semi-definite factorization: a pivot within its threshold of zero
+       gives a zero column, only a pivot below minus the threshold rejects.
+     - refit unit test over the case list; testbench refit run with zero,
+       rank-one and indefinite targets
+   * - R4
+     - Both generators were identical units seeded from the slice number
+       only, so I and Q carried the same sequence and slice k of every block
+       added the same noise.
+     - high
+     - Each unit's state comes from the host seed, the slice number, the
+       block number and its unit number.
+     - model tests of I/Q and slice independence; testbench generator run
+   * - R5
+     - With targets loaded for many profiles and traffic on one tag only,
+       or frames of two antennas, the estimator waited on its first pair for
+       ever.
+     - high
+     - The estimator leaves a pair as not observed after a host-set number
+       of the slice's tapped frames.
+     - testbench estimator run with unused profiles and incomplete frames
+   * - R6
+     - A core reset in the middle of a refit left a mixed factor, and
+       profiles never loaded, or shifted through scan, read garbage.
+     - high
+     - Per-slice profile-valid map, cleared by the core reset and set by a
+       profile's last row; a sample of an invalid profile passes unchanged.
+     - testbench core reset in mid-refit and mid-traffic; gate-level runs
+       from random memory contents
+   * - R7
+     - An access acknowledged by the core just before a core reset was
+       reported as an error although it had taken effect, and a core reset
+       shorter than a register clock ran an access twice.
+     - medium
+     - The core end of the handshake is reset by the register reset, reads
+       the core reset as a status, and answers during a core reset with
+       acknowledge and error.
+     - testbench reset runs at each phase of a register access
+   * - R8
+     - Three 42 um SRAMs stacked on the slice's east edge made the slice at
+       least 126 um tall and the top's aspect ratio about 1.6.
+     - high
+     - SRAMs side by side, SRAM region at most 84 um tall, top aspect ratio
+       at most 1.15.
+     - floorplan check in CI
+   * - R9
+     - The top's share of the impaired-sample budget (94 ps) was below a
+       channel repeater, a slice's length of M7 and a port buffer (about 111
+       ps).
+     - high
+     - Slice budgets of 60% on inputs and 70% on outputs, giving the top 188
+       ps each way.
+     - placed timing of the top's port paths; flat timing across both levels
+   * - R10
+     - A unit-by-unit estimate gave 15,500 to 22,700 cells per slice, and the
+       multiplier parameter can only lower the count.
+     - medium
+     - Count at the first synthesis, size the inverse-CDF table from its
+       accuracy target, and correct the planned size rather than pad.
+     - first-synthesis cell count per unit in the run records
+   * - R11
+     - A slice receiving a valid sample in every cycle held the single refit
+       engine on its row write, so no other slice was refit.
+     - medium
+     - The slice holds a whole profile and shows ``fw_busy``, and the engine
+       serves other slices meanwhile.
+     - testbench run with one slice at full rate while another is refit
+   * - R12
+     - The kit's SRAM simulation models OR a write into the old word, so a
+       rewritten profile read old OR new.
+     - medium
+     - Plain-write simulation models of both SRAMs, named as the macros.
+     - testbench rewrite of a loaded profile
+   * - R13
+     - A reset port falling close to a clock edge reached other flops at
+       once through the synchronizer's asynchronous assertion. Flops that
+       sample it as data, such as the core end of the handshake or a target
+       SRAM's write enable, could take different values and leave a state
+       that no reset clears.
+     - high
+     - Two plain flops follow each synchronizer, so assertion is
+       synchronous as well as release.
+     - testbench reset runs with the exact cycle numbers of the interface's
+       reset table; crossings check at sign-off
+   * - R14
+     - An idle slice produced no tapped frames, so the frame limit of R5
+       never ran out and the estimator stayed on that slice's pair while the
+       other slices were never checked again.
+     - high
+     - A second dwell limit in core cycles runs whether or not the slice has
+       traffic; a limit of 0 means the largest value, so neither can be
+       turned off.
+     - testbench estimator run with an idle slice
+   * - R15
+     - A fixed pivot threshold rejected a rounded single interferer (pivot
+       -40 target LSBs) unless it was so large that small real powers became
+       zero, and a zero pivot with a large entry below it was accepted.
+     - high
+     - Each pivot's threshold follows from the rounding carried into it, and
+       a zero pivot with an entry beyond its Cauchy-Schwarz bound rejects
+       the target.
+     - refit unit test over the case list, which holds both examples;
+       testbench refit run
+   * - R16
+     - Slice k of each of the four blocks on the ASIC loaded the same state
+       after a common reset, so their impairments were fully correlated.
+     - high
+     - A block-number strap (``cfg_block_id``) at the top goes into every
+       unit's seed.
+     - testbench generator run changing the strap; model seed test
+   * - R17
+     - The plan did not say what a core reset does to the configuration
+       registers and the loaded flags. Keeping them leaves them random at
+       power-up, clearing them leaves kept profiles unmonitored.
+     - medium
+     - A core reset sets the configuration to listed values and clears the
+       loaded map; ``REFIT_CMD`` marks a pair loaded again.
+     - testbench core-reset run
