@@ -1,0 +1,111 @@
+# Levanter-LC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := all
+
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+TECH_DIR := $(BUILD)/tech
+TECH_TCL ?= $(TECH_DIR)/tech.tcl
+
+include tools/tools.mk
+
+# Content digests
+# A stage runs only when the digest of its input files and settings differs
+# from the one that its last good run kept, so a new date alone redoes
+# nothing. digest(stamp, files, words) writes stamp.new, and keep(stamp)
+# accepts it once the stage has passed.
+digest = mkdir -p $(dir $(1)) && { sha256sum $(2); printf '%s\n' "$(3)"; } | sha256sum > $(1).new
+changed = ! cmp -s $(1).new $(1)
+keep = mv $(1).new $(1)
+
+.PHONY: all tech synth synth-lc_slice synth-lc_top equiv equiv-lc_slice equiv-lc_top
+
+all: synth
+
+# Technology
+TECH_INPUTS := flow/tech/tech_setup.tcl $(addprefix $(PLATFORM_DIR)/,config.mk setRC.tcl rcx_patterns.rules)
+TECH_WORDS = $(PLATFORM_DIR) $$(ls -l $(PLATFORM_DIR)/lib/NLDM $(PLATFORM_DIR)/lef | sha256sum)
+
+tech:
+	@$(call digest,$(TECH_DIR)/inputs.sha256,$(TECH_INPUTS),$(TECH_WORDS))
+	@if $(call changed,$(TECH_DIR)/inputs.sha256); then \
+	  tclsh flow/tech/tech_setup.tcl $(PLATFORM_DIR) $(TECH_DIR) && \
+	  $(call keep,$(TECH_DIR)/inputs.sha256); \
+	else echo "tech: up to date"; fi
+
+# Synthesis
+SLICE_SOURCES := $(sort $(wildcard rtl/common/*.v rtl/slice/*.v))
+TOP_SOURCES := $(sort $(wildcard rtl/common/*.v rtl/slice/*.v rtl/top/*.v))
+SYNTH_INPUTS := tools/synth.tcl tools/tools.mk scripts/unit_counts.py scripts/check_vt_share.py \
+	/opt/signoff/sdc.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/tech.json $(TECH_DIR)/layer_rc.tcl
+
+# Cells by unit and the SLVT share of a synthesized level
+synth_counts = python3 scripts/unit_counts.py $(1)/$(2).v --depth 2 -o $(1)/unit_counts.txt \
+	--liberty $$(cat $(TECH_DIR)/libs_slow.txt $(TECH_DIR)/macro_libs.txt) > /dev/null && \
+	python3 scripts/check_vt_share.py $(TECH_DIR)/tech.json $(1)/$(2).v | tee $(1)/vt_share.txt
+
+SLICE_SYNTH := $(BUILD)/lc_slice/synth
+SLICE_SDC := constraints/lc_slice.func.sdc
+SLICE_PARAMETERS ?=
+SLICE_SYNTH_OPTIONS = -resets rst_n $(if $(SLICE_PARAMETERS),-parameters '$(SLICE_PARAMETERS)')
+
+# The slice stays a black box in the top until its placed views exist.
+TOP_SYNTH := $(BUILD)/lc_top/synth
+TOP_SDC := constraints/lc_top.func.sdc
+TOP_VIEWS ?=
+TOP_SYNTH_OPTIONS = -resets 'rst_core_n rst_bus_n rst_reg_n' \
+	$(if $(TOP_VIEWS),-views '$(TOP_VIEWS)',-blackboxes lc_slice)
+
+synth: synth-lc_slice synth-lc_top
+
+synth-lc_slice: tech
+	@$(call digest,$(SLICE_SYNTH)/inputs.sha256,$(SLICE_SOURCES) $(SLICE_SDC) $(SYNTH_INPUTS),$(SYNTH_VERSION) $(SLICE_SYNTH_OPTIONS))
+	@if $(call changed,$(SLICE_SYNTH)/inputs.sha256); then \
+	  echo "synthesis of lc_slice"; \
+	  $(call synth_level,lc_slice,$(SLICE_SYNTH),$(SLICE_SDC),$(SLICE_SOURCES),$(SLICE_SYNTH_OPTIONS)) && \
+	  $(call synth_counts,$(SLICE_SYNTH),lc_slice) && \
+	  $(call keep,$(SLICE_SYNTH)/inputs.sha256); \
+	else echo "synth-lc_slice: up to date"; cat $(SLICE_SYNTH)/vt_share.txt; fi
+
+synth-lc_top: tech
+	@$(call digest,$(TOP_SYNTH)/inputs.sha256,$(TOP_SOURCES) $(TOP_SDC) $(SYNTH_INPUTS) $(TOP_VIEWS),$(SYNTH_VERSION) $(TOP_SYNTH_OPTIONS))
+	@if $(call changed,$(TOP_SYNTH)/inputs.sha256); then \
+	  echo "synthesis of lc_top"; \
+	  $(call synth_level,lc_top,$(TOP_SYNTH),$(TOP_SDC),$(TOP_SOURCES),$(TOP_SYNTH_OPTIONS)) && \
+	  $(call synth_counts,$(TOP_SYNTH),lc_top) && \
+	  $(call keep,$(TOP_SYNTH)/inputs.sha256); \
+	else echo "synth-lc_top: up to date"; cat $(TOP_SYNTH)/vt_share.txt; fi
+
+# Equivalence
+# The top is compared with the slice as a black box, since the slice is proved
+# at its own level.
+EQUIV_SLICE := $(BUILD)/eq/lc_slice
+EQUIV_TOP := $(BUILD)/eq/lc_top
+SLICE_CLOCKS := clk_core
+TOP_CLOCKS := clk_core clk_bus clk_reg
+TOP_RESETS := rst_core_n=0 rst_bus_n=0 rst_reg_n=0
+
+equiv: equiv-lc_slice equiv-lc_top
+
+equiv-lc_slice: synth-lc_slice
+	@$(call digest,$(EQUIV_SLICE).sha256,$(SLICE_SYNTH)/lc_slice.v $(SLICE_SYNTH)/inputs.sha256 $(SLICE_SOURCES) tools/tools.mk,$(EQUIV_VERSION) $(SLICE_CLOCKS) $(SLICE_PARAMETERS))
+	@if $(call changed,$(EQUIV_SLICE).sha256); then \
+	  echo "equivalence of lc_slice"; \
+	  $(call equiv_level,lc_slice,$(SLICE_SYNTH)/lc_slice.v,$(SLICE_SYNTH)/stages,$(EQUIV_SLICE),$(SLICE_SOURCES),$(SLICE_CLOCKS),$(SLICE_PARAMETERS)) && \
+	  $(call keep,$(EQUIV_SLICE).sha256); \
+	else echo "equiv-lc_slice: up to date"; fi
+
+equiv-lc_top: synth-lc_top
+	@$(call digest,$(EQUIV_TOP).sha256,$(TOP_SYNTH)/lc_top.v $(TOP_SYNTH)/inputs.sha256 $(TOP_SOURCES) tools/tools.mk,$(EQUIV_VERSION) $(TOP_CLOCKS) $(TOP_RESETS))
+	@if $(call changed,$(EQUIV_TOP).sha256); then \
+	  echo "equivalence of lc_top"; \
+	  $(call equiv_level,lc_top,$(TOP_SYNTH)/lc_top.v,$(TOP_SYNTH)/stages,$(EQUIV_TOP),$(TOP_SOURCES),$(TOP_CLOCKS),,lc_slice,$(TOP_RESETS)) && \
+	  $(call keep,$(EQUIV_TOP).sha256); \
+	else echo "equiv-lc_top: up to date"; fi
+
+# Floorplan, placement and views
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+endif
