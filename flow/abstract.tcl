@@ -1,0 +1,3 @@
+# Abstract view of the slice for the top
+
+write_abstract_lef -bloat_occupied_layers $::env(TARGET)

@@ -1,0 +1,153 @@
+# Layout stages through placement, with the slice's views for the top
+
+FLOW_DIR ?= flow
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+TECH_TCL ?= $(BUILD)/tech/tech.tcl
+PNR_THREADS ?= 6
+
+NETLIST_lc_slice ?= $(BUILD)/lc_slice/synth/lc_slice.v
+NETLIST_lc_top ?= $(BUILD)/lc_top/synth/lc_top.v
+SDC_lc_slice ?= constraints/lc_slice.func.sdc
+SDC_lc_top ?= constraints/lc_top.func.sdc
+
+VIEW_SDC_lc_slice ?= $(SDC_lc_slice)
+VIEW_CORNERS := SS TT FF
+SLICE_VIEW_DB ?= $(BUILD)/lc_slice/pnr/10_detail_place.odb
+SLICE_VIEWS := $(BUILD)/lc_slice/pnr/views
+
+# Stages and their own scripts
+PLACE_STAGES := 1_floorplan 2_pins 3_macros 4_taps 5_power 6_scan \
+	7_global_place 8_scan_stitch 9_repair 10_detail_place
+script_1_floorplan = $(FLOW_DIR)/floorplan.tcl
+script_2_pins = $(FLOW_DIR)/$(1)/pins.tcl
+script_3_macros = $(FLOW_DIR)/$(1)/macros.tcl
+script_4_taps = $(FLOW_DIR)/taps.tcl
+script_5_power = $(FLOW_DIR)/$(1)/power.tcl
+script_6_scan = $(FLOW_DIR)/scan.tcl
+script_7_global_place = $(FLOW_DIR)/global_place.tcl
+script_8_scan_stitch = $(FLOW_DIR)/scan_stitch.tcl
+script_9_repair = $(FLOW_DIR)/repair.tcl
+script_10_detail_place = $(FLOW_DIR)/detail_place.tcl
+
+# Inputs that every stage of a level reads
+common_inputs = $(FLOW_DIR)/stage.tcl $(TECH_TCL) $(FLOW_DIR)/$(1)/settings.tcl
+timing_inputs = $(FLOW_DIR)/load_timing.tcl $(SDC_$(1))
+extra_1_floorplan = $(FLOW_DIR)/$(1)/outline.tcl $(NETLIST_$(1))
+extra_7_global_place = $(timing_inputs)
+extra_9_repair = $(timing_inputs)
+extra_10_detail_place = $(timing_inputs)
+
+# The top reads the slice's abstract and timing views
+top_inputs = $(SLICE_VIEWS)/lc_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/lc_slice_$(corner).lib)
+
+# A stage runs when the digest of its inputs differs from the one kept
+# beside its database, so a new time stamp alone redoes nothing.
+define run_stage
+@mkdir -p $(@D) $(BUILD)/$(LEVEL)/pnr/logs $(BUILD)/$(LEVEL)/pnr/reports
+@digest=$$(cat $(filter-out FORCE,$^) | sha256sum | cut -c1-64); \
+if [ -f $@ ] && [ "$$digest" = "$$(cat $(basename $@).sha256 2>/dev/null)" ]; then exit 0; fi; \
+rm -f $(basename $@).sha256; \
+echo "$(LEVEL): $(notdir $(basename $@))"; \
+LEVEL=$(LEVEL) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_TCL=$(TECH_TCL) THREADS=$(PNR_THREADS) \
+CORNER=$(CORNER) NETLIST=$(NETLIST_$(LEVEL)) SDC_FILE=$(STAGE_SDC) SLICE_VIEWS=$(SLICE_VIEWS) \
+STAGE_SCRIPT=$(STAGE_SCRIPT) STAGE_IN=$(STAGE_IN) STAGE_OUT=$(STAGE_OUT) \
+REPORT_DIR=$(BUILD)/$(LEVEL)/pnr/reports TARGET=$@ \
+$(PNR) $(FLOW_DIR)/stage.tcl < /dev/null > $(BUILD)/$(LEVEL)/pnr/logs/$(notdir $(basename $@)).log 2>&1 \
+|| { tail -n 30 $(BUILD)/$(LEVEL)/pnr/logs/$(notdir $(basename $@)).log; exit 1; }; \
+echo $$digest > $(basename $@).sha256
+endef
+
+# One rule per stage and level
+define stage_rule
+$(BUILD)/$(1)/pnr/$(2).odb: LEVEL := $(1)
+$(BUILD)/$(1)/pnr/$(2).odb: CORNER := SS
+$(BUILD)/$(1)/pnr/$(2).odb: STAGE_SDC := $(SDC_$(1))
+$(BUILD)/$(1)/pnr/$(2).odb: STAGE_SCRIPT := $(call script_$(2),$(1))
+$(BUILD)/$(1)/pnr/$(2).odb: STAGE_IN := $(if $(3),$(BUILD)/$(1)/pnr/$(3).odb)
+$(BUILD)/$(1)/pnr/$(2).odb: STAGE_OUT := $(BUILD)/$(1)/pnr/$(2)
+$(BUILD)/$(1)/pnr/$(2).odb: $(call script_$(2),$(1)) $(call common_inputs,$(1)) \
+		$(call extra_$(2),$(1)) $(if $(3),$(BUILD)/$(1)/pnr/$(3).odb) \
+		$(if $(filter lc_top,$(1)),$(top_inputs)) FORCE
+	$$(run_stage)
+endef
+
+define level_rules
+$(foreach stage,$(PLACE_STAGES),$(eval $(call stage_rule,$(1),$(stage),$(previous_$(stage)))))
+
+$(BUILD)/$(1)/pnr/reports/timing_placed.rpt: LEVEL := $(1)
+$(BUILD)/$(1)/pnr/reports/timing_placed.rpt: CORNER := SS
+$(BUILD)/$(1)/pnr/reports/timing_placed.rpt: STAGE_SDC := $(SDC_$(1))
+$(BUILD)/$(1)/pnr/reports/timing_placed.rpt: STAGE_SCRIPT := $(FLOW_DIR)/timing.tcl
+$(BUILD)/$(1)/pnr/reports/timing_placed.rpt: STAGE_IN := $(BUILD)/$(1)/pnr/10_detail_place.odb
+$(BUILD)/$(1)/pnr/reports/timing_placed.rpt: STAGE_OUT :=
+$(BUILD)/$(1)/pnr/reports/timing_placed.rpt: $(FLOW_DIR)/timing.tcl $(call common_inputs,$(1)) \
+		$(timing_inputs) $(BUILD)/$(1)/pnr/10_detail_place.odb FORCE
+	$$(run_stage)
+
+place-$(1): $(BUILD)/$(1)/pnr/reports/timing_placed.rpt
+global-place-$(1): $(BUILD)/$(1)/pnr/8_scan_stitch.odb
+.PHONY: place-$(1) global-place-$(1)
+endef
+
+previous_2_pins := 1_floorplan
+previous_3_macros := 2_pins
+previous_4_taps := 3_macros
+previous_5_power := 4_taps
+previous_6_scan := 5_power
+previous_7_global_place := 6_scan
+previous_8_scan_stitch := 7_global_place
+previous_9_repair := 8_scan_stitch
+previous_10_detail_place := 9_repair
+
+$(eval $(call level_rules,lc_slice))
+$(eval $(call level_rules,lc_top))
+
+# Slice views for the top, one session a corner
+define view_rule
+$(SLICE_VIEWS)/lc_slice_$(1).lib: LEVEL := lc_slice
+$(SLICE_VIEWS)/lc_slice_$(1).lib: CORNER := $(1)
+$(SLICE_VIEWS)/lc_slice_$(1).lib: STAGE_SDC := $(VIEW_SDC_lc_slice)
+$(SLICE_VIEWS)/lc_slice_$(1).lib: STAGE_SCRIPT := $(FLOW_DIR)/timing_model.tcl
+$(SLICE_VIEWS)/lc_slice_$(1).lib: STAGE_IN := $(SLICE_VIEW_DB)
+$(SLICE_VIEWS)/lc_slice_$(1).lib: STAGE_OUT :=
+$(SLICE_VIEWS)/lc_slice_$(1).lib: $(FLOW_DIR)/timing_model.tcl $(call common_inputs,lc_slice) \
+		$(FLOW_DIR)/load_timing.tcl $(VIEW_SDC_lc_slice) $(SLICE_VIEW_DB) FORCE
+	$$(run_stage)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
+
+$(SLICE_VIEWS)/lc_slice.lef: LEVEL := lc_slice
+$(SLICE_VIEWS)/lc_slice.lef: CORNER := SS
+$(SLICE_VIEWS)/lc_slice.lef: STAGE_SDC := $(VIEW_SDC_lc_slice)
+$(SLICE_VIEWS)/lc_slice.lef: STAGE_SCRIPT := $(FLOW_DIR)/abstract.tcl
+$(SLICE_VIEWS)/lc_slice.lef: STAGE_IN := $(SLICE_VIEW_DB)
+$(SLICE_VIEWS)/lc_slice.lef: STAGE_OUT :=
+$(SLICE_VIEWS)/lc_slice.lef: $(FLOW_DIR)/abstract.tcl $(call common_inputs,lc_slice) $(SLICE_VIEW_DB) FORCE
+	$(run_stage)
+
+# Pictures of the placed levels, drawn large and reduced so that every cell
+# shows in a small file
+IMAGE_WIDTH ?= 640
+
+doc/images/%_placed.png: $(BUILD)/%/pnr/10_detail_place.odb $(FLOW_DIR)/image.tcl
+	@mkdir -p $(@D) $(BUILD)/$*/pnr/logs
+	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) TECH_TCL=$(TECH_TCL) \
+	SLICE_VIEWS=$(SLICE_VIEWS) CORNER=SS IMAGE_DEF=$(BUILD)/$*/pnr/10_detail_place.def \
+	IMAGE_FILE=$(BUILD)/$*/pnr/placed_full.png QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_splash $(FLOW_DIR)/image.tcl > $(BUILD)/$*/pnr/logs/image.log 2>&1
+	convert $(BUILD)/$*/pnr/placed_full.png -resize $(IMAGE_WIDTH) -colors 32 PNG8:$@
+
+views-lc_slice: $(top_inputs)
+images: doc/images/lc_slice_placed.png doc/images/lc_top_placed.png
+
+# Floorplan and scan targets of the placed levels
+check-floorplan: place-lc_slice place-lc_top
+	python3 scripts/check_floorplan.py lc_slice
+	python3 scripts/check_floorplan.py lc_top
+
+test-check-floorplan:
+	python3 tests/test_check_floorplan.py
+
+.PHONY: FORCE views-lc_slice images check-floorplan test-check-floorplan
+FORCE:

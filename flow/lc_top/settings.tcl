@@ -1,0 +1,87 @@
+# Top settings, by stage
+
+set block_lefs [list $::env(SLICE_VIEWS)/lc_slice.lef]
+set block_libs [list $::env(SLICE_VIEWS)/lc_slice_$::env(CORNER).lib]
+
+# Floorplan
+# The slices stand in a 2x2 array east of the logic column, with narrow
+# strips on the north, south and east sides. The column's width follows from
+# the top's own cells, SRAMs and taps at this utilization of the area outside
+# the slices. Slice corners sit on a grid that puts the slices' M4 and M5 pins
+# on the top's tracks and their edges on the top's rows.
+set utilization 0.42
+set channel_width 12.0
+set strip_north 5.4
+set strip_south 5.4
+set strip_east 5.4
+set core_margin_x 1.728
+set core_margin_y 2.16
+set die_step_x 0.432
+set die_step_y 2.16
+set array_step_x 0.432
+set array_step_y 2.16
+set slice_master lc_slice
+set slice_places {u_slice0 {0 1} u_slice1 {1 1} u_slice2 {0 0} u_slice3 {1 0}}
+
+# Pins
+# Bus bit k of nbr_in and nbr_out stands at the same height, across the
+# north row of slices, where the bus crosses on M6. The core clock and the
+# ports that feed all four slices enter above the channel cross.
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set bus_pin_layer M6
+set bus_pin_pitch 0.192
+set bus_width 528
+set pins_column {clk_reg rst_reg_n reg_* rst_core_n scan_in* scan_out*}
+set pins_west {clk_bus rst_bus_n}
+set clock_pin clk_core
+set pins_cross {scan_en cfg_block_id*}
+set cross_pin_span 12.0
+
+# Macros
+set sram_master fakeram_256x128
+set sram_orientation MY
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 20
+set macro_row_halo_x 1.08
+set macro_row_halo_y 1.08
+
+# Power grid
+# The M8 and M9 mesh carries one strap of each supply every mesh pitch. Its
+# via stacks reach down to the slices' M5 supply pins and to the top's own M5
+# straps. The cut pitches are wider than the grid builder's own, which break
+# the V6 spacing and the M8 to M9 via rules.
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.12
+set strap_pitch 2.88
+set mesh_width 1.6
+set mesh_pitch 10.0
+set stack_cut_pitch 0.078
+set mesh_cut_pitch 0.114
+
+# Scan chains by clock, stitched after global placement
+set scan_chains [dict create \
+  clk_core {{scan_in[8] scan_out[8]} {scan_in[9] scan_out[9]}} \
+  clk_bus {{scan_in[10] scan_out[10]} {scan_in[11] scan_out[11]}} \
+  clk_reg {{scan_in[12] scan_out[12]}}]
+set scan_chain_end_exclude {*sync.capture*}
+set scan_band_height 10.0
+
+# Global placement
+set place_density 0.60
+
+# Repair
+set max_wire_length 200
+set repair_setup_margin 0
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Picture
+set image_width 1000
