@@ -109,3 +109,47 @@ equiv-lc_top: synth-lc_top
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
+
+# Equivalence of the placed slice, whose scan chains are stitched
+EQUIV_SLICE_PLACED := $(BUILD)/eq/lc_slice_placed
+SLICE_PLACED_NETLIST := $(BUILD)/lc_slice/pnr/8_scan_stitch.v
+
+equiv-lc_slice-placed: global-place-lc_slice
+	@$(call digest,$(EQUIV_SLICE_PLACED).sha256,$(SLICE_PLACED_NETLIST) $(SLICE_SOURCES) tools/tools.mk,$(EQUIV_VERSION) $(SLICE_CLOCKS) $(SLICE_PARAMETERS))
+	@if $(call changed,$(EQUIV_SLICE_PLACED).sha256); then \
+	  echo "equivalence of the placed lc_slice"; \
+	  $(call equiv_level,lc_slice,$(SLICE_PLACED_NETLIST),$(SLICE_SYNTH)/stages,$(EQUIV_SLICE_PLACED),$(SLICE_SOURCES),$(SLICE_CLOCKS),$(SLICE_PARAMETERS)) && \
+	  $(call keep,$(EQUIV_SLICE_PLACED).sha256); \
+	else echo "equiv-lc_slice-placed: up to date"; fi
+
+# Tests
+# The model and check tests, the unit benches of the generator and the refit
+# core, and the sign-off command's lock, design and bench checks at both
+# levels.
+SIGNOFF_OUT := $(BUILD)/signoff
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: test test-model test-units test-function early ci equiv-lc_slice-placed
+
+test-model:
+	python3 -m pytest -q -p no:cacheprovider tests/model tests/test_check_floorplan.py
+
+test-units:
+	BUILD_DIR=$(BUILD)/unit/gauss bash tests/unit/gauss/run.sh
+	BUILD_DIR=$(BUILD)/unit/refit bash tests/unit/refit/run.sh
+
+test-function:
+	signoff run signoff/lc_slice.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-lc_slice
+	signoff run signoff/lc_top.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-lc_top
+
+test: test-model test-units test-function
+
+# Early sign-off of each level on its layout after scan stitching
+early: global-place-lc_slice global-place-lc_top
+	signoff run signoff/lc_slice.toml --early $(BUILD)/lc_slice/pnr/8_scan_stitch.def --out $(SIGNOFF_OUT)/early-lc_slice
+	signoff run signoff/lc_top.toml --early $(BUILD)/lc_top/pnr/8_scan_stitch.def --out $(SIGNOFF_OUT)/early-lc_top
+
+# What CI runs on every landing
+ci: test equiv-lc_slice-placed early
+	python3 scripts/check_floorplan.py lc_slice --placed $(BUILD)/lc_slice/pnr/8_scan_stitch.def
+	python3 scripts/check_floorplan.py lc_top --placed $(BUILD)/lc_top/pnr/8_scan_stitch.def

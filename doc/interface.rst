@@ -260,7 +260,8 @@ There is no backpressure. The impaired sample appears exactly eight
 that cycle) is on the ``impN_*`` outputs throughout cycle n+8, with
 ``impN_valid`` high and ``impN_ant`` equal to the link sum's antenna. Cycles
 without a valid link sum give cycles with ``impN_valid`` low, and the data
-outputs then hold their last value.
+outputs then hold their last value. The data outputs are not reset, so they
+are undefined until the first valid sample after power-up.
 
 A frame is the run of valid samples from one antenna-0 sample up to the next.
 The fading engine sends antennas 0, 1, 2, 3 with one tag per frame, but the
@@ -284,8 +285,9 @@ Frames are numbered from 0 after a slice reset, at each valid antenna-0
 sample. Every sample of a frame whose number is a multiple of 2^``cfg_decim``
 is shown on the tap one cycle before it leaves the slice: ``tap_valid`` is high
 with ``tap_ant``, ``tap_tag`` and the impairment n in ``tap_i`` and
-``tap_q``. Samples before the first frame are not tapped. ``cfg_decim`` is
-sampled at each antenna-0 sample.
+``tap_q``. The tap's data outputs hold while ``tap_valid`` is low. Samples
+before the first frame are not tapped. ``cfg_decim`` is sampled with each
+antenna-0 link sum, at the edge that captures it.
 
 Factor write port
 -----------------
@@ -295,6 +297,12 @@ gaps between words are allowed. Words 3r, 3r+1 and 3r+2 form the 96-bit row r
 of the factor, word 3r in bits 31:0. Coefficient j of a row (column j) lies in
 bits 24j+23 to 24j, imaginary part above the real part. The top writes zeros
 above the diagonal.
+
+Word 0 is taken only while ``fw_busy`` is low, and its ``fw_addr[9:4]`` names
+the profile; the profile field of later words is ignored. Words 1 to 11 are
+taken after word 0 in any order, and words 12 to 15 are dropped. The top
+sends the twelve words back to back, sharing ``fw_addr`` and ``fw_data``
+between the slices with one ``fw_valid`` each.
 
 ``fw_busy`` rises in the cycle after word 0 is taken and falls in the cycle
 after row 3 is written into the factor memory. A row is written as soon as its
@@ -325,7 +333,10 @@ The port uses a four-phase handshake on ``clk_reg``:
    next cycle.
 
 ``reg_ack`` comes between 3 and 8 ``clk_reg`` cycles after ``reg_req``
-rises, set by the synchronizers. ``reg_err`` is high for an address that is
+rises, set by the synchronizers (4 to 5 at the nominal clocks). ``reg_rdata``
+and ``reg_err`` hold until the next answer, and ``reg_rdata`` is 0 for a
+write. A write to a read-only register has no effect and no error. An access
+reaches the core at the ``clk_core`` edge at which the core end applies it. ``reg_err`` is high for an address that is
 not in the map, and for any access that reaches the core while it is in reset.
 Such an access has no effect, and a read returns 0. A read of a write-only
 register returns 0 without error. Bits not listed below read as 0 and are
@@ -373,7 +384,7 @@ Addresses are word addresses. Reset values are those after a core reset.
      - ``EST_FRAMES``
      - RW
      - 6
-     - bits 3:0, k: the estimator averages 2^k frames, k at most 10
+     - bits 3:0, k: the estimator averages 2^k frames; a value above 10 is stored as 10
    * - 0x006
      - ``EST_TOL``
      - RW
@@ -413,7 +424,7 @@ Addresses are word addresses. Reset values are those after a core reset.
      - ``REFIT_LAST``
      - RO
      - 0
-     - bits 7:0 last pair finished, bit 8 it was rejected, bits 31:16 refits finished
+     - bits 7:0 last pair finished, bit 8 it was rejected, bits 31:16 refits finished (rejects included)
    * - 0x021
      - ``REFIT_REJECTS``
      - RO
@@ -433,7 +444,7 @@ Addresses are word addresses. Reset values are those after a core reset.
      - ``FACTOR0`` to ``11``
      - RO
      - 0
-     - the twelve words of the last factor written (``REFIT_LAST``)
+     - the twelve words of the last factor written; a rejected target leaves them unchanged
    * - 0x040 to 0x047
      - ``LOADED0`` to ``7``
      - RO
@@ -513,7 +524,7 @@ held.
        rises starts an access; the core end leaves reset at the 5th
        ``clk_core`` edge
    * - ``rst_bus_n``
-     - both bus stages; ``nbr_out`` is 0 from the 5th ``clk_bus`` edge after
+     - both bus stages; ``nbr_out`` is 0 from the 3rd ``clk_bus`` edge after
        ``rst_bus_n`` falls until data arrives after release
      - everything else
      - ``nbr_in`` captured at the 5th ``clk_bus`` edge after ``rst_bus_n``

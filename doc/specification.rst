@@ -144,7 +144,9 @@ Noise vector
 
 The two generators of a slice produce one complex Gaussian sample in every
 cycle. A four-entry shift register holds the four most recent samples, newest
-in entry 0. At E2 of a valid antenna-0 sample the active vector loads from the
+in entry 0: after the edge that ends cycle t, entry 0 holds the generators'
+output of cycle t. It takes a sample in every cycle in which ``rst_n`` is
+high and is held at zero in reset. At E2 of a valid antenna-0 sample the active vector loads from the
 shift register (wj = entry j), and every later sample of that frame multiplies
 its row by it. The shift register and the active vector are cleared by reset.
 
@@ -197,7 +199,75 @@ arithmetic are given in `Inverse CDF arithmetic`_.
 Inverse CDF arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~
 
-(To be completed with the generator.)
+The tail value t = u[30:0] stands for the two-sided tail probability
+(t + 1/2) 2^-31 of the magnitude, so the exact magnitude runs from 0 up to
+6.34 sigma (code 1623) at t = 0. The octave k of t is its number of leading zeros in 31
+bits, 31 for t = 0. Shifting t left by k brings its leading one to bit 30, and
+the ten bits below it are the fraction x (0 to 1023). Lower bits of t are
+dropped. The table row is {k, x[9]}: octaves 0 to 3 have a quadratic for each
+half, the other 28 one for the whole octave, so the 64 rows hold 36 segments.
+
+Each row holds three unsigned coefficients, the offset C0 (14 bits), the slope
+C1 (10 bits) and the curvature C2 (7 bits). In exact integer arithmetic
+
+::
+
+    V = C1 - ((C2 * (x >> 4)) >> 5)
+    m = ((C0 << 9) - V * x) >> 12
+    g = u[31] ? -m : m
+
+which is a quadratic in x / 1024 with C0 in eighths of an LSB and C1 in
+quarters. C0 carries half an LSB, so the floor in m rounds to nearest. The
+generator script checks that V never falls below 0 and that m fits 11 bits for
+every row and fraction that can meet.
+
+The script fits each segment by a minimax quadratic, rounds the coefficients,
+and then tries the neighbouring integer values for the least worst error. It
+splits an octave only where one quadratic misses its design limit of 0.9 LSB.
+The code depends on t only through k and x, so each pair (k, x) covers a run of
+consecutive tail values with one code. The exact magnitude falls with t, so
+the worst error of a run lies at its first or last value. The script evaluates
+the exact inverse CDF at both ends of every run, at most 65,536 points, and
+this covers all 2^31 tail values. The worst error is 0.876 LSB, at t =
+22,020,096 in octave 6. A Gaussian code therefore never differs from the
+exactly rounded value by more than one.
+
+The unit is pipelined as below. The uniform register sits beside the state
+and takes u of the state after the step, so the Gaussian of a step taken at
+edge E leaves the gauss register at edge E+5, a latency of five cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - work before it
+   * - E
+     - state and uniform
+     - taus88 step or load, u of the stepped state
+   * - E+1
+     - octave, fraction, sign
+     - leading zeros and normalizing shift
+   * - E+2
+     - C0, C1, C2
+     - table lookup
+   * - E+3
+     - V
+     - curvature product and slope
+   * - E+4
+     - m
+     - slope product and offset
+   * - E+5
+     - ``gauss``
+     - sign
+
+Because u always follows a step, a load never shows the seed words
+themselves. After a one-cycle ``cfg_reseed`` the old sequence runs on for five
+cycles and the new one follows from its first step. While ``rst_n`` is low the
+state is reloaded in every cycle, so the pipeline fills with the code of the
+first step, and the first seven codes after a reset of seven cycles or more
+are equal. The output is known in every cycle once ``rst_n`` has been low for
+seven cycles after power-up.
 
 Factor memory and write port
 ----------------------------
@@ -208,6 +278,11 @@ into all three SRAMs at once, in a cycle in which the input register holds no
 valid sample. A read therefore always wins and a row waits. Rows are written
 whole, so a frame can see old and new rows of a profile that is being
 rewritten, never half a row. The profile stays valid during a rewrite.
+
+Word 0 of a profile names it, and each row is written once its three words
+are held, rows 0 to 3 in order. A row already held can still be written in
+the first cycle of a reset, which changes the SRAM but leaves the profile
+invalid.
 
 A 64-bit profile-valid map is cleared by reset and sets a profile's bit when
 its row 3 is written. It is looked up at S1 with the tag and travels with the
@@ -245,18 +320,26 @@ the frame's impairments n0 to n3:
     P_ij.re += re(n_i) re(n_j) + im(n_i) im(n_j)      (i > j)
     P_ij.im += im(n_i) re(n_j) - re(n_i) im(n_j)
 
-It computes one value a cycle, so it is busy for 16 cycles after a frame, and
-a frame that completes meanwhile is not counted. After 2^k counted frames it
+A frame counts at its antenna-3 sample. The estimator computes one value a
+cycle, so it is busy for 16 cycles after a counted frame, and a frame whose
+antenna-3 sample arrives in that time is not counted. After 2^k counted frames it
 compares each value with the target T in exact integer arithmetic:
 
-    |P - T * 2^(k+8)| <= tol * 2^(k+8)
+::
+
+    abs(P - T * 2^(k+8)) <= tol * 2^(k+8)
 
 The pair is in tolerance when all 16 values pass, and out of tolerance
-otherwise, which sets its refit request. The estimator also leaves the pair as
+otherwise, which sets its refit request. k is taken when the pair's target is
+read and the tolerance when the comparison starts. The estimator also leaves the pair as
 not observed when slice s has shown ``EST_DWELL_FRAMES`` tapped frames of any
 tag, or ``EST_DWELL_KCYCLES`` times 1,024 cycles have passed, before 2^k frames
-were counted. The cycle limit runs whether or not the slice has traffic, so an
-idle slice cannot hold the estimator. It then moves to the next loaded pair in
+were counted. The frame limit ends the watch at the first tapped antenna-0
+sample after that many frames have started, and the cycle limit counts from
+the target read. Both are compared live, so lowering one ends the watch at
+once. The cycle limit runs whether or not the slice has traffic, so an idle
+slice cannot hold the estimator. Clearing the estimator enable drops the pair
+in progress with no outcome. It then moves to the next loaded pair in
 round-robin order, reads its target, and starts again. With nothing loaded it
 waits.
 
@@ -267,7 +350,9 @@ The engine scans the 256-bit request map round-robin, skipping pairs whose
 slice shows ``fw_busy``. For the pair it takes it clears the request bit,
 reads the target, computes the factor, and either rejects the target or sends
 the twelve words to the slice. The host sees the last pair, its factor words
-and the reject count in the registers.
+and the reject count in the registers. A refit is finished when its twelfth
+word is sent or its target rejected. Clearing the refit enable stops new
+pairs from being taken, and a refit in progress finishes.
 
 The factor L satisfies L L^H = A with A = 32 T, in coefficient LSBs, because
 the impairment of a factor row has covariance 2 L L^H times (2 sample LSBs)^2
@@ -305,21 +390,149 @@ Examples, in target LSBs:
    * - T = 0
      - L = 0, the profile adds nothing
    * - T00 = 100, T10 = 1002, T11 = 10000 (a rounded single interferer)
-     - second pivot -39.5 T-LSBs, inside its threshold of 60.7: accepted, rank one
+     - second pivot -40.0 T-LSBs, inside its threshold of 60.7: accepted, rank one
    * - T00 = 36, T11 = 36, T10 = 0
      - both pivots kept, l = 34 on the diagonal
    * - T00 = 0, T10 = 100, T11 = 400
      - zero pivot with a large entry below it: rejected
 
-Each coefficient is rounded to the nearest integer and saturated to 12 bits.
-For a target whose pivots all lie clear of their thresholds, every coefficient
+Each coefficient is rounded to the nearest integer. A coefficient that does
+not fit in 12 bits rejects the target; no semi-definite target needs one (the
+largest is about 1448). For a target whose pivots all lie clear of their thresholds, every coefficient
 is within 1 LSB of the exact factor's rounded value. The fixed-point detail is
 given in `Refit arithmetic`_.
 
 Refit arithmetic
 ~~~~~~~~~~~~~~~~
 
-(To be completed with the refit engine.)
+The engine computes in integers. Every product goes through one signed
+25 x 9 multiplier, three passes for a 25 x 25 product, into a 53-bit
+accumulator, so every sum below is exact. A value leaves the accumulator
+through an arithmetic right shift (``>>``, which rounds towards minus
+infinity) and is saturated to 25 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - integer held
+   * - target entry a = 32 T
+     - T 2^29, which is a 2^24
+   * - pivot d_j, column sum s_ij (each part)
+     - d_j 2^24, s_ij 2^24 in the accumulator
+   * - coefficient l below the diagonal (each part)
+     - L = round(l 2^12), stored as V = L + 2^11 in 24 bits
+   * - coefficient in the factor words
+     - c = V >> 12, which is L 2^-12 rounded to nearest, halves up
+   * - inverse square root r_j = 1 / l_jj
+     - Y 2^(-22-e), with Y in 25 bits and e the normalization exponent
+   * - r_j kept for later thresholds
+     - R_j = (Y 2^12 >> (9 + e)) + 1, about r_j 2^25 rounded up
+
+The threshold sum is accumulated as
+
+::
+
+    W' = 2^37 + 2^25 + sum over k < j of (|L_jk,re| + |L_jk,im|) R_k
+
+which is (1 + S) 2^37 rounded up, with S the sum in the threshold formula.
+If W' reaches 2^48 (1 + S of 2048 or more), theta_j exceeds 2^26. That is
+above the magnitude of any pivot the internal ranges allow, and large enough
+that the zero-pivot check below cannot fail, so the column is zero without
+further arithmetic. Otherwise W = W' >> 25, theta_j 2^24 = 16 W^2, and the
+pivot is kept if d_j 2^24 - 16 W^2 > 0, zero if d_j 2^24 + 16 W^2 >= 0 and
+rejected otherwise. Rounding W and the R_k up raises theta_j by at most
+2^-11 of itself.
+
+At a zero pivot, with Q = min((W^2 >> 22) + 1, 2^23 - 1), which is theta_j / 4
+rounded up to an integer, and G = s_ij 2^24 >> 26 for each part, the target
+is rejected if
+
+::
+
+    16 (G_re^2 + G_im^2) > 256 Q T_ii + 32 Q^2
+
+The right side is at least 2 theta_j (a_ii + theta_j), and Q only reaches
+its limit where no check can reject. The floor in G is the one rounding that
+leans towards rejecting: for a negative part it can raise the squared
+magnitude of s_ij by less than 2^-20 of itself.
+
+A kept pivot is normalized first. With p the position of the leading one of
+d_j 2^24 (28 to 44), e = (p - 22) >> 1 and D = d_j 2^24 >> 2e, which lies in
+[2^22, 2^24). The estimate of y = 1 / (2 sqrt(D 2^-24)), held as
+Y = y 2^23, starts from the seed s 2^14, with s taken from D >> 20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - D >> 20
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - s
+     - 483
+     - 437
+     - 402
+     - 374
+     - 351
+     - 332
+     - 316
+     - 302
+     - 290
+     - 279
+     - 269
+     - 260
+
+Each seed minimizes the largest relative error over its interval, which
+stays under 6%. Three Newton steps follow, each of them
+
+::
+
+    t = Y^2 >> 23
+    v = (3 2^45 - D t) >> 23
+    Y = (Y v) >> 23
+
+and then
+
+::
+
+    V_jj = (D Y + 2^(45-e) + 2^(33-e)) >> (34 - e)
+    w    = s_ij 2^24 >> (11 + e), saturated to 25 bits
+    V_ij = (w Y + 2^34 + 2^22) >> 23
+
+In the last line 2^34 is the bias 2^11 and 2^22 rounds L to nearest. A zero
+pivot stores V = 2^11 (c = 0, L = 0) for its column and R_j = 0.
+
+Saturation to 12 bits never shows in an accepted factor. Where w or V_ij
+would saturate, a coefficient does not round into 12 bits, and the target is
+rejected rather than sent with a clipped coefficient. No semi-definite
+target needs such a coefficient, because the magnitude of l_ij is at most
+sqrt(a_ii), below 1449. A rejected target leaves every V at 2^11, so its
+factor words are zero.
+
+From start to done the engine takes 631 cycles for a target with four kept
+pivots, 475 for a rank-one target, 435 for the zero target, and 66 for a
+target rejected in column 0.
+
+``model/refit.py`` holds this arithmetic bit for bit, and a floating-point
+factorization with the same rules. Over the 390 targets of
+``tests/cases/refit_targets.txt`` both take the same decision in every
+column, and every coefficient of the 335 accepted targets equals the rounded
+exact coefficient. Before rounding, the largest difference is 0.17 LSB, and
+0.0083 LSB over the 263 accepted targets whose pivots all lie clear of their
+thresholds (kept above 2 theta_j, zero within theta_j / 2). Over 1,187 such
+targets drawn at random in the model's tests, the largest difference before
+rounding is 0.18 LSB, so a rounded coefficient is off by 1 LSB only where
+the exact value lies that close to a half.
 
 Register block
 --------------

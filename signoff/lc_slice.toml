@@ -1,0 +1,88 @@
+include = "signoff/lc_slice.limits.toml"
+design = "designs/lc_slice.json"
+
+[files]
+synth = "build/lc_slice/synth/lc_slice.v"
+def = "build/lc_slice/final/lc_slice.def"
+gds = "build/lc_slice/final/lc_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lc_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lc_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+# Port budgets of the slice
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "lnk_*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "fw_valid"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "fw_addr*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "fw_data*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "imp_*"
+modes = ["func"]
+output_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = "fw_busy"
+modes = ["func"]
+output_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = "tap_*"
+modes = ["func"]
+output_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
