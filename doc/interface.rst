@@ -498,7 +498,8 @@ Resets
 Each domain's reset is synchronized on its own clock in both directions: the
 logic sees a reset a few cycles after the port falls and leaves it a fixed
 number of cycles after the port rises. A clock must run while its reset is
-held.
+held, and a reset must be held for at least 8 cycles of its clock, so that the
+generators' pipelines are flushed at power-up.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ import sys
 
 import numpy as np
 
-# Datapath widths, shared with rtl/slice/lc_icdf.v
+# Datapath widths, as in rtl/slice/lc_icdf.v
 FRACTION_BITS = 10
 CURVE_INPUT_BITS = 6
 OFFSET_FRACTION = 3
@@ -37,6 +37,8 @@ _erfc = np.vectorize(math.erfc, otypes=[float])
 def exact_magnitude(tail):
     """|z| in LSBs for 31-bit tail values, P(|Z| > z) = (tail + 1/2) / 2^31."""
     p = (np.asarray(tail, dtype=float) + 0.5) / 2.0**32
+
+    # Rational first guess
     r = np.sqrt(-2.0 * np.log(p))
     z = r - (2.515517 + 0.802853 * r + 0.010328 * r * r) / (
         1.0 + 1.432788 * r + 0.189269 * r * r + 0.001308 * r**3)
@@ -193,7 +195,6 @@ def verilog(rows):
             f"        {index_width}'d{index}: coefficients = "
             f"{{{OFFSET_WIDTH}'d{offset}, {SLOPE_WIDTH}'d{slope}, {CURVE_WIDTH}'d{curve}}};")
     lines += [
-        f"        default: coefficients = {width}'d0;",
         "    endcase",
         "end",
         "",

@@ -1,11 +1,4 @@
-"""Cycle model of one slice (lc_slice) at its ports.
-
-Call Slice.cycle once per clock with the inputs of that cycle. It returns the
-outputs that the slice shows during the cycle and then takes the rising edge
-at its end. I, Q and impairments are signed integers, other fields unsigned,
-and None stands for a value that is not known yet (an SRAM row or generator
-output from before the first reset).
-"""
+"""Cycle model of one slice (lc_slice) at its ports."""
 
 from dataclasses import dataclass, replace
 
@@ -91,11 +84,17 @@ def impairment(row, vector):
 
 
 class Slice:
+    """Call cycle once a clock, with a reset first as in the slice.
+
+    cycle returns the outputs that the slice shows during the cycle and then
+    takes the rising edge at its end. I, Q and impairments are signed integers,
+    other fields unsigned. None stands for a value that is not known yet, such
+    as an SRAM row or a generator output from before the first reset.
+    """
+
     def __init__(self):
         self.units = [GaussUnit(0), GaussUnit(1)]
         self.memory = {}
-        self.valid_map = 0
-        self.ranks = [None] * 7
         self.outputs = Outputs()
         self._clear()
 
@@ -148,6 +147,8 @@ class Slice:
             outputs.tap_i, outputs.tap_q = tapped.impairment
 
         # Factor registers and active vector, then the products
+        # The vector loads at E2 beside the factor registers, so the last
+        # antenna of a frame is multiplied before the next frame replaces it.
         factor = self.ranks[1]
         if factor is not None:
             if factor.frame_start:
@@ -162,7 +163,7 @@ class Slice:
         if read is not None:
             read.row = self.memory.get((read.tag << 2) | read.ant)
             read.profile_valid = bool(self.valid_map >> read.tag & 1)
-        elif self.holding and self._row_ready(self.rows_written):
+        elif holding and self._row_ready(self.rows_written):
             row = self.rows_written
             words = self.words[3 * row:3 * row + 3]
             self.memory[(self.profile << 2) | row] = words[0] | words[1] << 32 | words[2] << 64

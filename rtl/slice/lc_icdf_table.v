@@ -71,7 +71,6 @@ always @(*) begin
         6'd61: coefficients = {14'd12632, 10'd0, 7'd0};
         6'd62: coefficients = {14'd12984, 10'd0, 7'd0};
         6'd63: coefficients = {14'd12984, 10'd0, 7'd0};
-        default: coefficients = 31'd0;
     endcase
 end
 

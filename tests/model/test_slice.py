@@ -42,7 +42,7 @@ TARGETS = {
     "unequal": np.round(np.sqrt(np.outer([100, 900, 2500, 50], [100, 900, 2500, 50]))
                         * correlated(1, 0.7, -1.1)),
     "zero": np.zeros((4, 4)),
-    "rank one": rank_one([12, 9 + 6j, -4 - 10j, 7j]),
+    "rank_one": rank_one([12, 9 + 6j, -4 - 10j, 7j]),
 }
 
 
@@ -55,8 +55,10 @@ def write_profile(model, tag, factor):
     model.cycle(Inputs())
     for word, data in enumerate(profile_words(factor)):
         model.cycle(Inputs(fw_valid=1, fw_addr=tag << 4 | word, fw_data=data))
-    while model.cycle(Inputs()).fw_busy:
-        pass
+    for _ in range(8):
+        if not model.cycle(Inputs()).fw_busy:
+            return
+    raise AssertionError("the profile was not written within 8 idle cycles")
 
 
 def back_to_back_impairments(factor, frames):
