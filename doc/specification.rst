@@ -587,4 +587,55 @@ repeater and one slice's length of M7.
 Size
 ----
 
-(Counts from the first synthesis follow with the trial netlist.)
+The plan estimated 26,000 cells per slice and 13,000 of top logic. The first
+synthesis gave 12,169 per slice and 20,159 for the top's own logic, so the
+planned sizes are corrected here. Nothing was added to reach a size and no
+function was cut. ``MULTS_PER_PRODUCT`` is 4, the value nearer the old
+estimate; the three-multiplier form saved only 1%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - plan
+     - first synthesis
+   * - matrix-vector array and adder tree
+     - 8,000
+     - 6,509
+   * - two Gaussian generators
+     - 8,000
+     - 2,223
+   * - pipeline, delay line, factor and noise registers
+     - 3,000
+     - 1,020
+   * - factor write port, valid map, tap, round and saturate
+     - 3,000
+     - 2,417
+   * - slice, before clock tree and repair
+     - 22,000
+     - 12,169
+   * - estimator
+     - 3,500
+     - 7,190
+   * - refit engine, request map and Cholesky core
+     - 4,500
+     - 7,362
+   * - bus stages
+     - 2,700
+     - 2,117
+   * - register block and handshake
+     - 1,500
+     - 1,765
+   * - target memory wrapper and staging
+     - 600
+     - 674
+   * - top, its own logic
+     - 13,000
+     - 20,159
+
+The generators are small because the inverse-CDF table, sized from its
+accuracy target, has only 64 rows. The top is large because the estimator and
+the refit engine hold much state: 688 accumulator bits, two readable 256-bit
+maps, the 384-bit factor copy and the target and operand buffers. With four
+slices of about 14,000 placed cells and a top of about 30,000, the block holds
+about 86,000 placed cells and 14 SRAMs, against the 117,000 first estimated.
