@@ -259,13 +259,19 @@ module lc_estimator (
         end
     end
 
+    // One slot per antenna, each with its own constant select, so that every
+    // write is a plain enable and no shifter stands in the frame store.
+    integer slot;
+
     always @(posedge clk_core) begin
         if (sample_valid) begin
             frame_next <= sample_ant + 2'd1;
         end
-        if (sample_match) begin
-            frame_i[16*sample_ant +: 16] <= sample_i;
-            frame_q[16*sample_ant +: 16] <= sample_q;
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+            if (sample_match && (sample_ant == slot[1:0])) begin
+                frame_i[16*slot +: 16] <= sample_i;
+                frame_q[16*slot +: 16] <= sample_q;
+            end
         end
     end
 

@@ -23,11 +23,17 @@ module lc_target_memory (
     wire [7:0] address;
 
     // staging buffer
+    integer word;
+
     always @(posedge clk_core) begin
         if (!rst_n) begin
             stage <= 256'd0;
-        end else if (stage_write) begin
-            stage[32*stage_index +: 32] <= stage_data;
+        end else begin
+            for (word = 0; word < 8; word = word + 1) begin
+                if (stage_write && (stage_index == word[2:0])) begin
+                    stage[32*word +: 32] <= stage_data;
+                end
+            end
         end
     end
 
