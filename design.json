@@ -79,12 +79,19 @@
   "inc": [
    "tb"
   ],
-  "data": [
-   "tests/cases"
-  ],
+  "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=registers",
+   "+test=reset_core",
+   "+test=reset_reg",
+   "+test=reset_bus",
+   "+test=refit",
+   "+test=fullrate_refit",
+   "+test=estimator",
+   "+test=frames",
+   "+test=generator"
   ]
  },
  "spec": "doc/specification.rst",

@@ -57,13 +57,20 @@
   "inc": [
    "tb"
   ],
-  "data": [
-   "tests/cases"
-  ],
+  "data": [],
   "seconds": 40,
   "instance": "dut.u_slice0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=registers",
+   "+test=reset_core",
+   "+test=reset_reg",
+   "+test=reset_bus",
+   "+test=refit",
+   "+test=fullrate_refit",
+   "+test=estimator",
+   "+test=frames",
+   "+test=generator"
   ]
  },
  "spec": "doc/specification.rst",
