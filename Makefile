@@ -110,6 +110,9 @@ ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
 
+# Own checks: scan shift, four-state reset, SLVT share
+include mk/checks.mk
+
 # Equivalence of the placed slice, whose scan chains are stitched
 EQUIV_SLICE_PLACED := $(BUILD)/eq/lc_slice_placed
 SLICE_PLACED_NETLIST := $(BUILD)/lc_slice/pnr/8_scan_stitch.v
@@ -127,7 +130,7 @@ equiv-lc_slice-placed: global-place-lc_slice
 # core, and the sign-off command's lock, design and bench checks at both
 # levels.
 SIGNOFF_OUT := $(BUILD)/signoff
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: test test-model test-units test-function early ci equiv-lc_slice-placed
 
@@ -150,6 +153,6 @@ early: global-place-lc_slice global-place-lc_top
 	signoff run signoff/lc_top.toml --early $(BUILD)/lc_top/pnr/8_scan_stitch.def --out $(SIGNOFF_OUT)/early-lc_top
 
 # What CI runs on every landing
-ci: test equiv-lc_slice-placed early
+ci: test test-checks check-scan check-reset equiv-lc_slice-placed early
 	python3 scripts/check_floorplan.py lc_slice --placed $(BUILD)/lc_slice/pnr/8_scan_stitch.def
 	python3 scripts/check_floorplan.py lc_top --placed $(BUILD)/lc_top/pnr/8_scan_stitch.def

@@ -18,6 +18,12 @@ sdc = ["constraints/lc_slice.shift.sdc"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
 
+# The slice is tested where it stands, in the top's bench, which also holds
+# the target memory.
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
 # Port budgets of the slice
 [[timing.port]]
 name = "*"
