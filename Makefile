@@ -134,7 +134,7 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: test test-model test-units test-function early ci equiv-lc_slice-placed
 
-test-model:
+test-model: tech
 	python3 -m pytest -q -p no:cacheprovider tests/model tests/test_check_floorplan.py
 
 test-units:
