@@ -24,8 +24,8 @@ a second reading of the plan, in which nothing was run.
      - high
      - Add and saturate share the last stage with the output register, which
        gives eight ranks, E0 to E7, counted pin to pin.
-     - testbench ``FIGURE latency_cycles`` and the latency check of every
-       sample in every run
+     - testbench run ``workload`` (``FIGURE latency_cycles`` 8) and the
+       latency check of every sample in every run
    * - R2
      - The active noise vector loaded at E1 but was used at S3. With
        back-to-back frames the last antenna of frame n took frame n+1's
@@ -34,8 +34,8 @@ a second reading of the plan, in which nothing was run.
      - high
      - The vector loads at E2, in step with the factor registers, from a
        frame-start bit piped one stage.
-     - testbench bit-exact checks with back-to-back frames; the model's
-       covariance test over all four antennas
+     - testbench runs ``workload`` and ``frames`` (bit-exact, back-to-back
+       frames); the model's covariance test over all four antennas
    * - R3
      - A zero target and a rank-one target have a zero pivot and were
        rejected as not positive definite, and with 16-bit rounding most
@@ -43,8 +43,8 @@ a second reading of the plan, in which nothing was run.
      - high
      - Semi-definite factorization: a pivot within its threshold of zero
        gives a zero column, only a pivot below minus the threshold rejects.
-     - refit unit test over the case list; testbench refit run with zero,
-       rank-one and indefinite targets
+     - refit unit bench over the case list; testbench run ``refit`` with
+       zero, rank-one and indefinite targets
    * - R4
      - Both generators were identical units seeded from the slice number
        only, so I and Q carried the same sequence and slice k of every block
@@ -52,7 +52,8 @@ a second reading of the plan, in which nothing was run.
      - high
      - Each unit's state comes from the host seed, the slice number, the
        block number and its unit number.
-     - model tests of I/Q and slice independence; testbench generator run
+     - model tests of I/Q and slice independence; testbench run
+       ``generator``
    * - R5
      - With targets loaded for many profiles and traffic on one tag only,
        or frames of two antennas, the estimator waited on its first pair for
@@ -60,15 +61,16 @@ a second reading of the plan, in which nothing was run.
      - high
      - The estimator leaves a pair as not observed after a host-set number
        of the slice's tapped frames.
-     - testbench estimator run with unused profiles and incomplete frames
+     - testbench run ``estimator`` with unused profiles and incomplete
+       frames
    * - R6
      - A core reset in the middle of a refit left a mixed factor, and
        profiles never loaded, or shifted through scan, read garbage.
      - high
      - Per-slice profile-valid map, cleared by the core reset and set by a
        profile's last row; a sample of an invalid profile passes unchanged.
-     - testbench core reset in mid-refit and mid-traffic; gate-level runs
-       from random memory contents
+     - testbench run ``reset_core`` in mid-refit and mid-traffic; gate-level
+       runs from random memory contents are not run yet
    * - R7
      - An access acknowledged by the core just before a core reset was
        reported as an error although it had taken effect, and a core reset
@@ -77,7 +79,8 @@ a second reading of the plan, in which nothing was run.
      - The core end of the handshake is reset by the register reset, reads
        the core reset as a status, and answers during a core reset with
        acknowledge and error.
-     - testbench reset runs at each phase of a register access
+     - testbench runs ``reset_core`` and ``reset_reg`` at each phase of a
+       register access
    * - R8
      - Three 42 um SRAMs stacked on the slice's east edge made the slice at
        least 126 um tall and the top's aspect ratio about 1.6.
@@ -106,13 +109,13 @@ a second reading of the plan, in which nothing was run.
      - medium
      - The slice holds a whole profile and shows ``fw_busy``, and the engine
        serves other slices meanwhile.
-     - testbench run with one slice at full rate while another is refit
+     - testbench run ``fullrate_refit``
    * - R12
      - The kit's SRAM simulation models OR a write into the old word, so a
        rewritten profile read old OR new.
      - medium
      - Plain-write simulation models of both SRAMs, named as the macros.
-     - testbench rewrite of a loaded profile
+     - testbench run ``refit`` (rewrite of a loaded profile)
    * - R13
      - A reset port falling close to a clock edge reached other flops at
        once through the synchronizer's asynchronous assertion. Flops that
@@ -122,8 +125,9 @@ a second reading of the plan, in which nothing was run.
      - high
      - Two plain flops follow each synchronizer, so assertion is
        synchronous as well as release.
-     - testbench reset runs with the exact cycle numbers of the interface's
-       reset table; crossings check at sign-off
+     - testbench runs ``reset_core``, ``reset_reg`` and ``reset_bus`` with the
+       exact cycle numbers of the interface's reset table; the crossings
+       check at sign-off is not run yet
    * - R14
      - An idle slice produced no tapped frames, so the frame limit of R5
        never ran out and the estimator stayed on that slice's pair while the
@@ -132,7 +136,7 @@ a second reading of the plan, in which nothing was run.
      - A second dwell limit in core cycles runs whether or not the slice has
        traffic; a limit of 0 means the largest value, so neither can be
        turned off.
-     - testbench estimator run with an idle slice
+     - testbench run ``estimator`` with an idle slice
    * - R15
      - A fixed pivot threshold rejected a rounded single interferer (pivot
        -40 target LSBs) unless it was so large that small real powers became
@@ -141,15 +145,15 @@ a second reading of the plan, in which nothing was run.
      - Each pivot's threshold follows from the rounding carried into it, and
        a zero pivot with an entry beyond its Cauchy-Schwarz bound rejects
        the target.
-     - refit unit test over the case list, which holds both examples;
-       testbench refit run
+     - refit unit bench over the case list, which holds both examples;
+       testbench run ``refit``
    * - R16
      - Slice k of each of the four blocks on the ASIC loaded the same state
        after a common reset, so their impairments were fully correlated.
      - high
      - A block-number strap (``cfg_block_id``) at the top goes into every
        unit's seed.
-     - testbench generator run changing the strap; model seed test
+     - testbench run ``generator`` with block number 2; model seed test
    * - R17
      - The plan did not say what a core reset does to the configuration
        registers and the loaded flags. Keeping them leaves them random at
@@ -157,4 +161,4 @@ a second reading of the plan, in which nothing was run.
      - medium
      - A core reset sets the configuration to listed values and clears the
        loaded map; ``REFIT_CMD`` marks a pair loaded again.
-     - testbench core-reset run
+     - testbench run ``reset_core``
