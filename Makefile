@@ -105,6 +105,11 @@ equiv-lc_top: synth-lc_top
 	  $(call keep,$(EQUIV_TOP).sha256); \
 	else echo "equiv-lc_top: up to date"; fi
 
+# The netlists are made by the synthesis targets above, which redo a level
+# only when its inputs changed.
+$(SLICE_SYNTH)/lc_slice.v: synth-lc_slice ;
+$(TOP_SYNTH)/lc_top.v: synth-lc_top ;
+
 # Floorplan, placement and views
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
