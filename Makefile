@@ -120,9 +120,9 @@ include mk/checks.mk
 
 # Equivalence of the placed slice, whose scan chains are stitched
 EQUIV_SLICE_PLACED := $(BUILD)/eq/lc_slice_placed
-SLICE_PLACED_NETLIST := $(BUILD)/lc_slice/pnr/8_scan_stitch.v
+SLICE_PLACED_NETLIST := $(BUILD)/lc_slice/pnr/10_detail_place.v
 
-equiv-lc_slice-placed: global-place-lc_slice
+equiv-lc_slice-placed: place-lc_slice
 	@$(call digest,$(EQUIV_SLICE_PLACED).sha256,$(SLICE_PLACED_NETLIST) $(SLICE_SOURCES) tools/tools.mk,$(EQUIV_VERSION) $(SLICE_CLOCKS) $(SLICE_PARAMETERS))
 	@if $(call changed,$(EQUIV_SLICE_PLACED).sha256); then \
 	  echo "equivalence of the placed lc_slice"; \
@@ -152,12 +152,12 @@ test-function:
 
 test: test-model test-units test-function
 
-# Early sign-off of each level on its layout after scan stitching
-early: global-place-lc_slice global-place-lc_top
-	signoff run signoff/lc_slice.toml --early $(BUILD)/lc_slice/pnr/8_scan_stitch.def --out $(SIGNOFF_OUT)/early-lc_slice
-	signoff run signoff/lc_top.toml --early $(BUILD)/lc_top/pnr/8_scan_stitch.def --out $(SIGNOFF_OUT)/early-lc_top
+# Early sign-off of each level on its placed layout
+early: place-lc_slice place-lc_top
+	signoff run signoff/lc_slice.toml --early $(BUILD)/lc_slice/pnr/10_detail_place.def --out $(SIGNOFF_OUT)/early-lc_slice
+	signoff run signoff/lc_top.toml --early $(BUILD)/lc_top/pnr/10_detail_place.def --out $(SIGNOFF_OUT)/early-lc_top
 
 # What CI runs on every landing
 ci: test test-checks check-scan check-reset equiv-lc_slice-placed early
-	python3 scripts/check_floorplan.py lc_slice --placed $(BUILD)/lc_slice/pnr/8_scan_stitch.def
-	python3 scripts/check_floorplan.py lc_top --placed $(BUILD)/lc_top/pnr/8_scan_stitch.def
+	python3 scripts/check_floorplan.py lc_slice
+	python3 scripts/check_floorplan.py lc_top
