@@ -64,3 +64,6 @@ cp -r $(3) $$work/in/stages && \
 ( cd $$work && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 ) || { tail -n 3 $$work/eqcheck.out; exit 1; } && \
 tail -n 1 $$work/eqcheck.log
 endef
+
+# Options of the router's own, kept out of the layout scripts
+LAYOUT_HOOKS := tools/layout_hooks.tcl

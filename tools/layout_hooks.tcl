@@ -1,0 +1,7 @@
+# Options of the router's own that the layout stages use
+
+# The tree builder spends skew on setup unless it is bounded, and aims at the
+# libraries' slew limit unless told otherwise.
+proc clock_tree_options {} {
+  return [list -max_skew $::clock_max_skew -max_slew $::clock_max_slew]
+}
