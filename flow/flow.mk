@@ -13,7 +13,7 @@ SDC_lc_top ?= constraints/lc_top.func.sdc
 
 VIEW_SDC_lc_slice ?= $(SDC_lc_slice)
 VIEW_CORNERS := SS TT FF
-SLICE_VIEW_DB ?= $(BUILD)/lc_slice/pnr/10_detail_place.odb
+SLICE_VIEW_DB ?= $(BUILD)/lc_slice/final/lc_slice.odb
 SLICE_VIEWS := $(BUILD)/lc_slice/pnr/views
 
 # Stages and their own scripts
@@ -47,16 +47,19 @@ define run_stage
 @mkdir -p $(@D) $(BUILD)/$(LEVEL)/pnr/logs $(BUILD)/$(LEVEL)/pnr/reports
 @digest=$$(cat $(filter-out FORCE,$^) | sha256sum | cut -c1-64); \
 if [ -f $@ ] && [ "$$digest" = "$$(cat $(basename $@).sha256 2>/dev/null)" ]; then exit 0; fi; \
-rm -f $(basename $@).sha256; \
+rm -f $(basename $@).sha256 $(BUILD)/$(LEVEL)/pnr/reports/$(STAGE_NAME).rpt; \
 echo "$(LEVEL): $(notdir $(basename $@))"; \
 LEVEL=$(LEVEL) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_TCL=$(TECH_TCL) THREADS=$(PNR_THREADS) \
 CORNER=$(CORNER) NETLIST=$(NETLIST_$(LEVEL)) SDC_FILE=$(STAGE_SDC) SLICE_VIEWS=$(SLICE_VIEWS) \
-STAGE_SCRIPT=$(STAGE_SCRIPT) STAGE_IN=$(STAGE_IN) STAGE_OUT=$(STAGE_OUT) \
-REPORT_DIR=$(BUILD)/$(LEVEL)/pnr/reports TARGET=$@ \
-$(PNR) $(FLOW_DIR)/stage.tcl < /dev/null > $(BUILD)/$(LEVEL)/pnr/logs/$(notdir $(basename $@)).log 2>&1 \
-|| { tail -n 30 $(BUILD)/$(LEVEL)/pnr/logs/$(notdir $(basename $@)).log; exit 1; }; \
+STAGE_SCRIPT=$(STAGE_SCRIPT) STAGE_IN=$(STAGE_IN) STAGE_OUT=$(STAGE_OUT) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+STAGE_NAME=$(STAGE_NAME) REPORT_DIR=$(BUILD)/$(LEVEL)/pnr/reports TARGET=$@ \
+$(PNR) $(FLOW_DIR)/stage.tcl < /dev/null > $(BUILD)/$(LEVEL)/pnr/logs/$(STAGE_NAME).log 2>&1 \
+|| { tail -n 30 $(BUILD)/$(LEVEL)/pnr/logs/$(STAGE_NAME).log; exit 1; }; \
 echo $$digest > $(basename $@).sha256
 endef
+
+# A stage's log and figures are named after its target, unless it names them
+STAGE_NAME = $(or $(STAGE_LOG),$(notdir $(basename $@)))
 
 # One rule per stage and level
 define stage_rule
@@ -151,3 +154,65 @@ test-check-floorplan:
 
 .PHONY: FORCE views-lc_slice images check-floorplan test-check-floorplan
 FORCE:
+
+# Clock tree, routing and fill
+# Every stage from the clock tree on times the slow and fast corners together
+# and reports its figures against its own margins in reports/.
+ROUTE_STAGES := 11_clock_tree 12_clock_repair 13_global_route 14_route_repair \
+	15_detail_route 16_fill
+script_11_clock_tree = $(FLOW_DIR)/clock_tree.tcl
+script_12_clock_repair = $(FLOW_DIR)/clock_repair.tcl
+script_13_global_route = $(FLOW_DIR)/global_route.tcl
+script_14_route_repair = $(FLOW_DIR)/route_repair.tcl
+script_15_detail_route = $(FLOW_DIR)/detail_route.tcl
+script_16_fill = $(FLOW_DIR)/fill.tcl
+
+corner_inputs = $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/stage_report.tcl $(LAYOUT_HOOKS) $(SDC_$(1))
+$(foreach stage,$(ROUTE_STAGES),$(eval extra_$(stage) = $$(corner_inputs)))
+
+previous_11_clock_tree := 10_detail_place
+previous_12_clock_repair := 11_clock_tree
+previous_13_global_route := 12_clock_repair
+previous_14_route_repair := 13_global_route
+previous_15_detail_route := 14_route_repair
+previous_16_fill := 15_detail_route
+
+# Final database, DEF, netlist and GDS of a level
+FINAL_GDS_INPUTS = $(FLOW_DIR)/merge_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt
+define final_rules
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rule,$(1),$(stage),$(previous_$(stage)))))
+
+$(BUILD)/$(1)/final/$(1).odb: LEVEL := $(1)
+$(BUILD)/$(1)/final/$(1).odb: CORNER := SS
+$(BUILD)/$(1)/final/$(1).odb: STAGE_SDC := $(SDC_$(1))
+$(BUILD)/$(1)/final/$(1).odb: STAGE_SCRIPT := $(FLOW_DIR)/final.tcl
+$(BUILD)/$(1)/final/$(1).odb: STAGE_IN := $(BUILD)/$(1)/pnr/16_fill.odb
+$(BUILD)/$(1)/final/$(1).odb: STAGE_OUT := $(BUILD)/$(1)/final/$(1)
+$(BUILD)/$(1)/final/$(1).odb: private STAGE_LOG := 17_final
+$(BUILD)/$(1)/final/$(1).odb: $(FLOW_DIR)/final.tcl $(call common_inputs,$(1)) $(call corner_inputs,$(1)) \
+		$(BUILD)/$(1)/pnr/16_fill.odb $(if $(filter lc_top,$(1)),$(top_inputs)) FORCE
+	$$(run_stage)
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(FINAL_GDS_INPUTS) $(if $(filter lc_top,$(1)),$(SLICE_GDS))
+	@echo "$(1): gds"
+	@$(call merge_gds,$(1),$(if $(filter lc_top,$(1)),$(SLICE_VIEWS)/lc_slice.lef,),$(if $(filter lc_top,$(1)),$(SLICE_GDS)))
+
+route-$(1): $(BUILD)/$(1)/final/$(1).gds
+.PHONY: route-$(1)
+endef
+
+# The GDS takes the platform's cell layouts, and at the top the routed
+# slice's. The SRAMs have no layout and stay empty cells.
+SLICE_GDS := $(BUILD)/lc_slice/final/lc_slice.gds
+merge_gds = klayout -zz -r $(FLOW_DIR)/merge_gds.py \
+	-rd def_file=$(BUILD)/$(1)/final/$(1).def -rd out=$(BUILD)/$(1)/final/$(1).gds \
+	-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_list=$(TECH_DIR)/lefs.txt \
+	-rd cell_gds='$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds)' \
+	-rd block_lefs='$(2)' -rd block_gds='$(3)' -rd allow_empty='fakeram.*' \
+	> $(BUILD)/$(1)/pnr/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/pnr/logs/gds.log; exit 1; }
+
+$(eval $(call final_rules,lc_slice))
+$(eval $(call final_rules,lc_top))
+
+route: route-lc_slice route-lc_top
+.PHONY: route

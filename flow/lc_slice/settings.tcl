@@ -56,6 +56,59 @@ set repair_setup_margin 0
 # Routing layers
 set min_routing_layer M2
 set max_routing_layer M5
+set min_clock_layer M4
+set max_clock_layer M5
+
+# Timing corners
+# Setup is repaired at SS and hold at SS and FF, each corner with its own
+# Liberty for cells and SRAMs.
+set timing_corners {SS FF}
+set setup_corner SS
+set block_libs_by_corner [dict create SS {} TT {} FF {}]
+
+# Clock tree
+# The tree is estimated on M5, where it is routed. A skew bound of 25 ps keeps
+# the port registers inside sign-off's 30 ps of the mean arrival. The SRAM
+# clock pins stay off the tree while it is built and then each gets a buffer
+# of its own from the parent of the nearest register leaf, so the SRAMs are
+# neither balanced early nor a 25 fF load on a register leaf.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 60
+set late_clock_masters [list $sram_master]
+
+# Stage margins (ps)
+# Each stage repairs to its own margin and reports its slack against it. The
+# margin covers what later stages still take off the slack, as far as we know
+# it before the correlation run: the tree's wires and repair buffers after
+# the clock tree, the gap between global routes and extraction (15 ps mean,
+# 35 ps at the 95th percentile allowed) after global route, and the gap
+# between our extraction and sign-off's after detailed route. The hold margins
+# also cover the 4 to 6 ps by which flat timing reads hold inside a block
+# worse than the block alone.
+set setup_margin(clock_tree) 30
+set hold_margin(clock_tree) 15
+set setup_margin(global_route) 20
+set hold_margin(global_route) 10
+set setup_margin(detail_route) 10
+set hold_margin(detail_route) 6
+
+# Global route
+# The M2 and M3 adjustments leave room for pin access under the dense
+# multiplier array. Detailed routing starts only from a global route without
+# overflow and with setup WNS no worse than this.
+set routing_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.2}
+set route_start_slack -10
+
+# Fill
+# Each Vt has its own fill, since a gap takes the implant of its neighbours.
+set filler_masters {}
+foreach vt {L SL} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_masters ${name}_ASAP7_75t_$vt
+  }
+}
 
 # Picture
 set image_width 1000

@@ -82,6 +82,55 @@ set repair_setup_margin 0
 # Routing layers
 set min_routing_layer M2
 set max_routing_layer M7
+set min_clock_layer M4
+set max_clock_layer M7
+
+# Timing corners
+# Setup is repaired at SS and hold at SS and FF, each corner with its own
+# Liberty for cells, SRAMs and the slice.
+set timing_corners {SS FF}
+set setup_corner SS
+set block_libs_by_corner [dict create]
+foreach corner {SS TT FF} {
+  dict set block_libs_by_corner $corner [list $::env(SLICE_VIEWS)/lc_slice_$corner.lib]
+}
+
+# Clock tree
+# Each slice is a sink whose insertion delay comes from its view, so the
+# tree balances the top's own registers against the slices' registers. The
+# target SRAMs are hung on the register tree after it is built, as in the
+# slice.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 60
+set late_clock_masters [list $sram_master]
+
+# Stage margins (ps)
+# The same reasoning as in the slice holds.
+set setup_margin(clock_tree) 30
+set hold_margin(clock_tree) 15
+set setup_margin(global_route) 20
+set hold_margin(global_route) 10
+set setup_margin(detail_route) 10
+set hold_margin(detail_route) 6
+
+# Global route
+# M2 and M3 are cut back for pin access in the logic column. The upper
+# layers keep all their tracks: the bus into the first stage, the slice
+# ports in the channels and the estimator taps overflowed a few gcells with
+# 10 to 20% taken off them.
+set routing_adjustment {M2 0.5 M3 0.5 M4 0 M5 0 M6 0 M7 0}
+set route_start_slack -10
+
+# Fill
+# Each Vt has its own fill, since a gap takes the implant of its neighbours.
+set filler_masters {}
+foreach vt {L SL} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_masters ${name}_ASAP7_75t_$vt
+  }
+}
 
 # Picture
 set image_width 1000
