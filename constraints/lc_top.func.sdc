@@ -89,13 +89,13 @@ set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[12]}]
 set_output_delay {*}$register_clock -max [expr {0.5 * $register_period}] [get_ports {scan_out[12]}]
 set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[12]}]
 
+# Each clock domain has its own scan enable, timed to that clock alone.
 set_input_delay {*}$core_clock -max [expr {0.5 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
-
-# Scan enable stays low in functional operation, so its paths to the bus and
-# register flops are bounded like an asynchronous input, not timed to them.
-set_max_delay 900 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {clk_bus clk_reg}]
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks {clk_bus clk_reg}]
+set_input_delay {*}$bus_clock -max [expr {0.5 * $bus_period}] [get_ports scan_en_bus]
+set_input_delay {*}$bus_clock -min 0 [get_ports scan_en_bus]
+set_input_delay {*}$register_clock -max [expr {0.5 * $register_period}] [get_ports scan_en_reg]
+set_input_delay {*}$register_clock -min 0 [get_ports scan_en_reg]
 
 # Resets
 # Each reset port is asynchronous and enters only its own synchronizer, so we

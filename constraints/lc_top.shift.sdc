@@ -9,8 +9,8 @@ foreach clock {clk_core clk_bus clk_reg} {
     set_clock_uncertainty -hold 8 [get_clocks $clock]
 }
 
-# Scan enable is held high for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enables are held high for the whole shift.
+set_case_analysis 1 [get_ports {scan_en scan_en_bus scan_en_reg}]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -46,7 +46,7 @@ set_output_delay {*}$core_clock -max $port_half $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # Bus ports
-set bus_inputs [get_ports {nbr_in[*] scan_in[10] scan_in[11]}]
+set bus_inputs [get_ports {nbr_in[*] scan_en_bus scan_in[10] scan_in[11]}]
 set bus_outputs [get_ports {nbr_out[*] scan_out[10] scan_out[11]}]
 set_input_delay {*}$bus_clock -max $port_half $bus_inputs
 set_input_delay {*}$bus_clock -min 0 $bus_inputs
@@ -54,7 +54,7 @@ set_output_delay {*}$bus_clock -max $port_half $bus_outputs
 set_output_delay {*}$bus_clock -min 0 $bus_outputs
 
 # Register ports
-set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[12]}]
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_en_reg scan_in[12]}]
 set register_outputs [get_ports {reg_ack reg_err reg_rdata[*] scan_out[12]}]
 set_input_delay {*}$register_clock -max $port_half $register_inputs
 set_input_delay {*}$register_clock -min 0 $register_inputs

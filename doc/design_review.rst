@@ -162,3 +162,13 @@ a second reading of the plan, in which nothing was run.
      - A core reset sets the configuration to listed values and clears the
        loaded map; ``REFIT_CMD`` marks a pair loaded again.
      - testbench run ``reset_core``
+   * - R18
+     - One scan enable reached flops of all three clocks. Timed from the
+       core clock's mean arrival (about 300 ps at the top) plus its 50%
+       budget, it had about 90 ps left within the 0.9 ns crossing bound to
+       reach the 1,056 bus flops, and the top failed setup by 217 ps.
+     - medium
+     - Each clock domain has its own scan enable (``scan_en``,
+       ``scan_en_bus``, ``scan_en_reg``), timed to its own clock, as the
+       chains already were.
+     - placed timing of the top (run r04); scan shift check of all 13 chains

@@ -162,12 +162,12 @@ of its clock, and every output changes on it.
      - clk_core
      - north
      - strap, tied differently for each of the four blocks on the ASIC
-   * - ``scan_en``
+   * - ``scan_en``, ``scan_en_bus``, ``scan_en_reg``
      - in
-     - 1
-     - 
+     - 1 each
+     - clk_core, clk_bus, clk_reg
      - north
-     - scan shift enable, 0 in functional mode
+     - scan shift enable of each clock domain, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
      - 13 each
@@ -179,9 +179,10 @@ Bus bit k of ``nbr_in`` and ``nbr_out`` sits at the same height on the west
 and east edges. ``nbr_out`` equals ``nbr_in`` two ``clk_bus`` cycles earlier,
 bit for bit.
 
-Scan chains never mix clock domains. Chains 0 to 7 are the slices' (slice N
-holds chains 2N and 2N+1), 8 and 9 the top's core logic, 10 and 11 the bus
-stages and 12 the register port. In the RTL every ``scan_out`` bit is 0; the
+Scan chains never mix clock domains, and each domain has its own scan enable
+(``scan_en`` for the core, ``scan_en_bus``, ``scan_en_reg``). Chains 0 to 7
+are the slices' (slice N holds chains 2N and 2N+1), 8 and 9 the top's core
+logic, 10 and 11 the bus stages and 12 the register port. In the RTL every ``scan_out`` bit is 0; the
 chains are stitched in the layout.
 
 Slice ports (``lc_slice``)

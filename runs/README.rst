@@ -72,3 +72,12 @@ each run that decided something.
      - 
      - 
      - 34,845 components
+   * - :doc:`r04_scan_enables`
+     - this record's commit
+     - lc_top
+     - detailed placement
+     - +9.6 / 0
+     - +19.6
+     - 
+     - 
+     - 

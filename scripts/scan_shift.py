@@ -424,7 +424,7 @@ def write_bench(module, level, chain_count, cycles, folder):
             value = "scan_out" if port == "scan_out" else ""
         elif port in clocks or port.startswith("clk_"):
             value = "shift_clock"
-        elif port == "scan_en":
+        elif port.startswith("scan_en"):
             value = "1'b1"
         elif port == "scan_in":
             value = "scan_in"

@@ -34,7 +34,7 @@ modes = ["func"]
 input_pct = [0.0, 20.0]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_en_bus = 0, scan_en_reg = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"

@@ -155,6 +155,8 @@ module lc_top_tb;
     .reg_rdata(reg_rdata),
     .cfg_block_id(cfg_block_id),
     .scan_en(scan_en),
+    .scan_en_bus(scan_en),
+    .scan_en_reg(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );

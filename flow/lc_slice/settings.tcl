@@ -42,6 +42,7 @@ set strap_spacing 0.12
 set strap_pitch 2.88
 
 # Scan chains by clock, stitched after global placement
+set scan_enables [dict create clk_core scan_en]
 set scan_chains [dict create clk_core {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}]
 set scan_chain_end_exclude {}
 set scan_band_height 10.0

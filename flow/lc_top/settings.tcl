@@ -32,7 +32,7 @@ set pin_layer_vertical M5
 set bus_pin_layer M6
 set bus_pin_pitch 0.192
 set bus_width 528
-set pins_column {clk_reg rst_reg_n reg_* rst_core_n scan_in* scan_out*}
+set pins_column {clk_reg rst_reg_n reg_* rst_core_n scan_en_bus scan_en_reg scan_in* scan_out*}
 set pins_west {clk_bus rst_bus_n}
 set clock_pin clk_core
 set pins_cross {scan_en cfg_block_id*}
@@ -65,6 +65,7 @@ set stack_cut_pitch 0.078
 set mesh_cut_pitch 0.114
 
 # Scan chains by clock, stitched after global placement
+set scan_enables [dict create clk_core scan_en clk_bus scan_en_bus clk_reg scan_en_reg]
 set scan_chains [dict create \
   clk_core {{scan_in[8] scan_out[8]} {scan_in[9] scan_out[9]}} \
   clk_bus {{scan_in[10] scan_out[10]} {scan_in[11] scan_out[11]}} \

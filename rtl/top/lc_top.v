@@ -54,6 +54,8 @@ module lc_top (
     output wire [31:0]  reg_rdata,
     input  wire [1:0]   cfg_block_id,
     input  wire         scan_en,
+    input  wire         scan_en_bus,
+    input  wire         scan_en_reg,
     input  wire [12:0]  scan_in,
     output wire [12:0]  scan_out
 );

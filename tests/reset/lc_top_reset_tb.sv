@@ -99,6 +99,8 @@ module lc_top_reset_tb;
     .reg_rdata    (),
     .cfg_block_id (2'd0),
     .scan_en      (1'b0),
+    .scan_en_bus  (1'b0),
+    .scan_en_reg  (1'b0),
     .scan_in      (13'd0),
     .scan_out     ()
   );

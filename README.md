@@ -22,8 +22,8 @@ against what was measured, from the runs in `runs/` at commit 217bfaf.
 
 | target | limit | lc_slice | lc_top | source |
 |---|---|---|---|---|
-| core clock at SS, setup after placement | 941.176 ps, aim within 5% | +56.7 ps | -8.8 ps (scan enable only) | run r03, ideal clocks |
-| hold after placement at SS | 0 ps | +10.7 ps | +23.3 ps | run r03 |
+| core clock at SS, setup after placement | 941.176 ps, aim within 5% | +56.7 ps | +9.6 ps | runs r03 and r04, ideal clocks |
+| hold after placement at SS | 0 ps | +10.7 ps | +19.6 ps | runs r03 and r04 |
 | throughput | 1000 samples per 1000 cycles | 1000 | 1000 | testbench workload |
 | latency, link sum to impaired sample | at most 8 cycles | 8 | 8 | testbench workload |
 | slice utilization at the floorplan | 54% | 53.7% | | floorplan check |
