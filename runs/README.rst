@@ -81,3 +81,12 @@ each run that decided something.
      - 
      - 
      - 
+   * - :doc:`r05_slice_signoff`
+     - 65223b1
+     - lc_slice
+     - sign-off
+     - +57.1 / 0 (SS)
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 13,428 placed cells, 58.9%
