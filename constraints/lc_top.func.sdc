@@ -1,7 +1,9 @@
 # Levanter-LC top, functional mode (ps, fF)
 
 # Clocks
-set core_period [expr {1000.0 / 1.0625}]
+# 1/1.0625 GHz is 941.17647 ps; the period is rounded down to the
+# femtosecond, so that it is at most the locked 0.941176 ns
+set core_period 941.176
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]

@@ -71,6 +71,7 @@ Power
 -----
 
 The block's power grid tops out in an M8 and M9 mesh. The static drop budget
-is 1.5% of the supply for the top and 0.5% for each slice, with the top fed at
+is 1.7% of the supply for the top and 0.3% for each slice (split so after
+the slice measured 0.16%), with the top fed at
 points on its M9 straps on a 50 um grid per rail. The chip's bumps must give
 at least that density of feed points over the block.

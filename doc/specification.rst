@@ -31,12 +31,12 @@ Levels
      - ``lc_slice``
      - 4, hardened, all R0
      - M1 to M5
-     - 26,000 and 3 SRAMs
+     - 12,200 and 3 SRAMs (first synthesis; first estimated at 26,000)
    * - top
      - ``lc_top``
      - 1
      - M1 to M7, power on M8 and M9
-     - 13,000 of its own and 2 SRAMs
+     - 20,200 of its own and 2 SRAMs (first synthesis; first estimated at 13,000)
 
 All four slices share one netlist and one layout. What differs between them
 (slice number, block number) comes in on strap ports tied at the top.
@@ -586,7 +586,8 @@ straps of 0.544 um at the same pitch carry the current down to the M5 straps
 and to the slices' M5 supply pins. The via stacks land on a strap of each
 layer, since the deck allows no M6 shape over 0.64 um tall and asks for V7
 enclosure that a bare pad lacks. The 2% static drop is shared as
-0.5% in the slice and 1.5% in the top, with SRAM power of 1.5 mW per
+0.3% in the slice and 1.7% in the top (first planned as 0.5% and 1.5%, and
+split again once the slice measured 0.16%), with SRAM power of 1.5 mW per
 256x32 and 4 mW per 256x128. The top is fed at points on its M9 straps under
 16 um bumps on a 50 um grid per rail, the two rails half a pitch apart, which
 stand for the ASIC's bumps. Each slice draws its own 20 mW through its M5
@@ -597,7 +598,9 @@ Die areas
 
 The frozen netlist gives a slice outline of 67.392 x 83.700 um (54%
 utilization at the floorplan) and a top outline of 203.904 x 198.720 um
-(aspect 1.026). These are the die areas to be held from here on.
+(aspect 1.026). These are the die areas to be held from here on: at most
+5,641 um2 for the slice and 40,520 um2 for the top, each a goal of its
+sign-off.
 
 Port budgets
 ------------
@@ -611,8 +614,11 @@ Size
 ----
 
 The plan estimated 26,000 cells per slice and 13,000 of top logic. The first
-synthesis gave 12,169 per slice and 20,159 for the top's own logic, so the
-planned sizes are corrected here. Nothing was added to reach a size and no
+synthesis gave 12,169 per slice (12,017 with three multipliers a product) and
+20,159 for the top's own logic, so the planned sizes are corrected here to
+12,200 cells per slice and 20,200 of top logic, about 69,000 synthesized cells
+for the block. Each level's size limit is a ceiling at twice its planned
+size: 24,400 cells per slice and 40,400 for the top. Nothing was added to reach a size and no
 function was cut. ``MULTS_PER_PRODUCT`` is 4, the value nearer the old
 estimate; the three-multiplier form saved only 1%.
 

@@ -92,7 +92,7 @@ clock-arrivals-%:
 # top's feed points.
 SPREAD_BUILD := $(TIMING_BUILD)/spread
 SPREAD_PIECE := 2.88
-SPREAD_LIMIT := 1.5
+SPREAD_LIMIT := 1.7
 SPREAD_SUPPLY := 0.7
 SPREAD_NETS := VDD VSS
 
@@ -211,8 +211,8 @@ test-timing: tech
 	@$(call timing_line,clock_arrivals_bad,^FAIL clock arrivals at SS: clock stray reaches no register)
 	@$(call timing_case,ir_spread_bad,python3 scripts/ir_spread.py judge --nets VDD VSS \
 		--voltages $(TIMING_CASES)/ir_spread_bad/VDD.voltage.csv $(TIMING_CASES)/ir_spread_bad/VSS.voltage.csv \
-		--supply 0.7 --limit 1.5)
-	@$(call timing_line,ir_spread_bad,^FAIL spread drop: VSS drops 2.000%, over the limit of 1.5%)
+		--supply 0.7 --limit 1.7)
+	@$(call timing_line,ir_spread_bad,^FAIL spread drop: VSS drops 2.000%, over the limit of 1.7%)
 	@$(call timing_case,ir_spread_unsplit,python3 scripts/ir_spread.py split $(TIMING_CASES)/ir_spread_bad/no_supply.lef \
 		--piece 2.88 --output $(TIMING_CASES_BUILD)/no_supply_split.lef)
 	@$(call timing_line,ir_spread_unsplit,^FAIL spread drop: no supply pin rectangle of VDD, VSS)

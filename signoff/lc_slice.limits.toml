@@ -1,10 +1,13 @@
 # Levanter-LC slice: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 52000
+# cells: a ceiling at twice the planned size of 12,200 cells, since synthesis
+# settings alone move the count by half
+cells = 24400
 
 [limits]
-ir_drop_pct = 0.5
+# the slice's share of the 2% per rail; the top holds the other 1.7%
+ir_drop_pct = 0.3
 
 [routing]
 top_layer = "M5"
@@ -16,7 +19,7 @@ macro_mw.fakeram7_256x32 = 1.5
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 0.941177
+period_ns = 0.941176
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -32,3 +35,8 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# the outline at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5641

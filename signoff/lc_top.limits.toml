@@ -1,10 +1,13 @@
 # Levanter-LC top: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 26000
+# cells: a ceiling at twice the planned size of 20,200 cells of top logic,
+# since synthesis settings alone move the count by half
+cells = 40400
 
 [limits]
-ir_drop_pct = 1.5
+# the top's share of the 2% per rail; each slice holds the other 0.3%
+ir_drop_pct = 1.7
 
 [routing]
 top_layer = "M7"
@@ -19,7 +22,7 @@ max_delay_ns = 0.9
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 0.941177
+period_ns = 0.941176
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -86,3 +89,8 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# the outline of the 2x2 slice array with 12 um channels and the top logic
+[[goal]]
+figure = "die_area_um2"
+max = 40520
