@@ -17,6 +17,20 @@ proc corner_slack {side corner} {
   return [list $worst $total]
 }
 
+# Worst slack of one side over the stage's corners
+proc worst_slack_of {side} {
+  global timing_corners setup_corner
+  set corners [expr {$side eq "max" ? [list $setup_corner] : $timing_corners}]
+  set worst ""
+  foreach corner $corners {
+    set slack [lindex [corner_slack $side $corner] 0]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Routing figures travel with the database as properties of the block
 proc block_figure {name {value ""}} {
   set block [ord::get_db_block]
