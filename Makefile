@@ -126,6 +126,9 @@ include mk/timing.mk
 # Layer RC fitted to extraction
 include mk/rcfit.mk
 
+# ECO stage shown on a slice that misses hold
+include mk/eco_demo.mk
+
 # Feed points of the top, standing for the ASIC's bumps: each rail's 16 um
 # bumps on a 50 um grid, fed at three points along each M9 strap under them
 TOP_POWER_SOURCES := signoff/lc_top.power.toml

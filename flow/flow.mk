@@ -171,13 +171,14 @@ FORCE:
 # Every stage from the clock tree on times the slow and fast corners together
 # and reports its figures against its own margins in reports/.
 ROUTE_STAGES := 11_clock_tree 12_clock_repair 13_global_route 14_route_repair \
-	15_detail_route 16_fill
+	15_detail_route 16_fill 17_eco
 script_11_clock_tree = $(FLOW_DIR)/clock_tree.tcl
 script_12_clock_repair = $(FLOW_DIR)/clock_repair.tcl
 script_13_global_route = $(FLOW_DIR)/global_route.tcl
 script_14_route_repair = $(FLOW_DIR)/route_repair.tcl
 script_15_detail_route = $(FLOW_DIR)/detail_route.tcl
 script_16_fill = $(FLOW_DIR)/fill.tcl
+script_17_eco = $(FLOW_DIR)/eco.tcl
 
 corner_inputs = $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/stage_report.tcl $(LAYOUT_HOOKS) $(SDC_$(1))
 $(foreach stage,$(ROUTE_STAGES),$(eval extra_$(stage) = $$(corner_inputs)))
@@ -188,6 +189,7 @@ previous_13_global_route := 12_clock_repair
 previous_14_route_repair := 13_global_route
 previous_15_detail_route := 14_route_repair
 previous_16_fill := 15_detail_route
+previous_17_eco := 16_fill
 
 # Final database, DEF, netlist and GDS of a level
 FINAL_GDS_INPUTS = $(FLOW_DIR)/merge_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -198,11 +200,11 @@ $(BUILD)/$(1)/final/$(1).odb: LEVEL := $(1)
 $(BUILD)/$(1)/final/$(1).odb: CORNER := SS
 $(BUILD)/$(1)/final/$(1).odb: STAGE_SDC := $(SDC_$(1))
 $(BUILD)/$(1)/final/$(1).odb: STAGE_SCRIPT := $(FLOW_DIR)/final.tcl
-$(BUILD)/$(1)/final/$(1).odb: STAGE_IN := $(BUILD)/$(1)/pnr/16_fill.odb
+$(BUILD)/$(1)/final/$(1).odb: STAGE_IN := $(BUILD)/$(1)/pnr/17_eco.odb
 $(BUILD)/$(1)/final/$(1).odb: STAGE_OUT := $(BUILD)/$(1)/final/$(1)
 $(BUILD)/$(1)/final/$(1).odb: private STAGE_LOG := 17_final
 $(BUILD)/$(1)/final/$(1).odb: $(FLOW_DIR)/final.tcl $(call common_inputs,$(1)) $(call corner_inputs,$(1)) \
-		$(BUILD)/$(1)/pnr/16_fill.odb $(if $(filter lc_top,$(1)),$(top_inputs)) FORCE
+		$(BUILD)/$(1)/pnr/17_eco.odb $(if $(filter lc_top,$(1)),$(top_inputs)) FORCE
 	$$(run_stage)
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(FINAL_GDS_INPUTS) $(if $(filter lc_top,$(1)),$(SLICE_GDS))

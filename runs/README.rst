@@ -189,3 +189,12 @@ each run that decided something.
      - 0
      - 0
      - 34,187 placed cells, 77.5%
+   * - :doc:`r10_eco_stage`
+     - 3c3ba93 with the ECO stage, hold repair left out before it (make eco-demo)
+     - lc_slice
+     - sign-off of the ECO variant, SIGNOFF PASS
+     - +49.6 / 0 (SS)
+     - +9.3 (FF), -19.3 before the ECO
+     - 0
+     - 0
+     - 13,210 placed cells, 58.6%

@@ -16,6 +16,23 @@ lc_slice,setup_slack_ns,0.059706
 lc_slice,synth_cells,12210
 lc_slice,timed_endpoints,11627
 lc_slice,wire_length_um,66849.4
+lc_slice-eco,bench_cycles,36099
+lc_slice-eco,bench_latency_cycles,8
+lc_slice-eco,bench_samples_per_kcycle,1000
+lc_slice-eco,bench_workload_from_ns,23728
+lc_slice-eco,bench_workload_to_ns,33969
+lc_slice-eco,cell_area_um2,2061.99
+lc_slice-eco,core_area_um2,5354.24
+lc_slice-eco,die_area_um2,5640.71
+lc_slice-eco,excepted_endpoints,0
+lc_slice-eco,exceptions,1
+lc_slice-eco,hold_slack_ns,0.009251
+lc_slice-eco,period_ns,0.941176
+lc_slice-eco,power_mw,19.9745
+lc_slice-eco,setup_slack_ns,0.049631
+lc_slice-eco,synth_cells,12198
+lc_slice-eco,timed_endpoints,11627
+lc_slice-eco,wire_length_um,67323
 lc_top,bench_cycles,36099
 lc_top,bench_latency_cycles,8
 lc_top,bench_samples_per_kcycle,1000

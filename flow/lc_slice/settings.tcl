@@ -117,3 +117,8 @@ foreach vt {L SL} {
 
 # Picture
 set image_width 1000
+
+# ECO
+# The last repair, on the filled layout, keeps the detailed route's margins.
+set setup_margin(eco) 10
+set hold_margin(eco) 6
