@@ -32,7 +32,7 @@ script_10_detail_place = $(FLOW_DIR)/detail_place.tcl
 
 # Inputs that every stage of a level reads
 # The layer RC is named apart, since tech.tcl holds only its path.
-common_inputs = $(FLOW_DIR)/stage.tcl $(TECH_TCL) $(dir $(TECH_TCL))layer_rc.tcl $(FLOW_DIR)/$(1)/settings.tcl
+common_inputs = $(FLOW_DIR)/stage.tcl $(TECH_TCL) $(dir $(TECH_TCL))layer_rc.tcl $(FLOW_DIR)/$(1)/settings.tcl $(wildcard $(FLOW_DIR)/$(1)/slice_array.tcl)
 timing_inputs = $(FLOW_DIR)/load_timing.tcl $(SDC_$(1))
 extra_1_floorplan = $(FLOW_DIR)/$(1)/outline.tcl $(NETLIST_$(1))
 extra_7_global_place = $(timing_inputs)

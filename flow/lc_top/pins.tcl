@@ -12,18 +12,20 @@ set port_names [lmap bterm [$block getBTerms] {$bterm getName}]
 # skipped, so that every bit has a free track into the core. The straps'
 # centres follow from the grid's settings. The clearance allows half a track
 # more, since a pin moves to the nearest track.
-set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
 set bus_layer [[ord::get_db_tech] findLayer $bus_pin_layer]
 set strap_clearance [expr {$bridge_width($bus_pin_layer) / 2 + \
   double([$bus_layer getSpacing] + [$bus_layer getWidth] / 2 + [$bus_layer getPitch] / 2) / $dbu}]
 
 proc bus_positions {bottom} {
-  global bus_width bus_pin_pitch core_bottom mesh_pitch strap_clearance
+  global bus_width bus_pin_pitch pair_pitch pair_half pair_centre strap_clearance
   set positions {}
   set y $bottom
   while {[llength $positions] < $bus_width} {
-    set phase [expr {fmod($y - $core_bottom - $mesh_pitch / 4, $mesh_pitch / 2)}]
-    set distance [expr {min(abs($phase), abs($mesh_pitch / 2 - $phase))}]
+    set distance 1e9
+    foreach centre [list [expr {$pair_centre - $pair_half}] [expr {$pair_centre + $pair_half}]] {
+      set phase [expr {fmod(fmod($y - $centre, $pair_pitch) + $pair_pitch, $pair_pitch)}]
+      set distance [expr {min($distance, $phase, $pair_pitch - $phase)}]
+    }
     if {$distance >= $strap_clearance} {
       lappend positions $y
     }

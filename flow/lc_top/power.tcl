@@ -15,9 +15,24 @@ add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $stra
 # Narrow M6 and M7 straps carry the via stacks from M5 to the mesh. A stack
 # with bare pads on M6 and M7 breaks the deck's maximum M6 width and its V7
 # enclosure, so every cut lands on a strap of its own layer.
-foreach {layer width} [list M6 $bridge_width(M6) M7 $bridge_width(M7) M8 $mesh_width M9 $mesh_width] {
-  add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$mesh_pitch / 2 - $width}] \
-    -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+set strap_widths [list M6 $bridge_width(M6) M7 $bridge_width(M7) M8 $mesh_width M9 $top_mesh_width]
+foreach {layer width} $strap_widths {
+  if {$layer in $pair_layers} {
+    continue
+  }
+  set pitch [expr {[info exists strap_pitch_of($layer)] ? $strap_pitch_of($layer) : $mesh_pitch}]
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$pitch / 2 - $width}] \
+    -pitch $pitch -offset [expr {$pitch / 4}]
+}
+
+# Horizontal straps in pairs, VDD below VSS
+source $::env(FLOW_DIR)/$::env(LEVEL)/slice_array.tcl
+foreach layer $pair_layers {
+  set width [dict get $strap_widths $layer]
+  set half [expr {($width + $pair_spacing($layer)) / 2}]
+  set offset [expr {fmod($pair_centre - $half - double([$core yMin]) / $dbu, $pair_pitch)}]
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $pair_spacing($layer) \
+    -pitch $pair_pitch -offset $offset -starts_with POWER
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $strap_layer]

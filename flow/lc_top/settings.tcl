@@ -79,6 +79,24 @@ set bridge_width(M7) 0.544
 set stack_cut_pitch 0.078
 set mesh_cut_pitch 0.114
 
+# Sign-off draws each slice's current at the middle of each of its M5 supply
+# pins. So the M6 and M8 straps come in VDD and VSS pairs, one pair crossing
+# each slice row at its pins' middle height, and the pair pitch divides the
+# distance between the two rows' middles (95.04 um) into ten.
+set pair_layers {M6 M8}
+set pair_spacing(M6) 0.4
+set pair_spacing(M8) 1.04
+set pair_count 10
+
+# The M7 straps stand twice as dense as the mesh, since each M6 strap of a
+# pair carries its slice row's whole current to them
+set strap_pitch_of(M7) 5.0
+
+# M9 straps every 5 um of each net, 1.4 um wide for the deck's 1 um spacing
+# of wide metal, so that each bump covers two or three straps of its net
+set strap_pitch_of(M9) 5.0
+set top_mesh_width 1.4
+
 # Scan chains by clock, stitched after global placement
 set scan_enables [dict create clk_core scan_en clk_bus scan_en_bus clk_reg scan_en_reg]
 set scan_chains [dict create \
