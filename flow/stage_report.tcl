@@ -112,12 +112,32 @@ proc count_violations {report_file} {
 }
 
 # Overflow from the router's congestion report, which lists each crowded
-# place as one violation and is written only where there is one. A stage
+# place as one violation and is written only where there is one. The report
+# also lists a gcell whose usage passes only its adjusted capacity, the
+# tracks kept back for pin access, while the layer still has free tracks
+# there. Only a place whose usage passes the full capacity counts. A stage
 # ends here on any overflow.
 proc route_overflow {report_file} {
   set count 0
+  set adjusted 0
   if {[file exists $report_file]} {
-    set count [count_violations $report_file]
+    set report [open $report_file]
+    while {[gets $report line] >= 0} {
+      if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+        if {$usage > $capacity} {
+          incr count
+        } else {
+          incr adjusted
+        }
+      }
+    }
+    close $report
+    if {$count + $adjusted != [count_violations $report_file]} {
+      error "Unread entries in $report_file"
+    }
+  }
+  if {$adjusted > 0} {
+    puts "Global route: $adjusted places over their adjusted capacity only, with free tracks"
   }
   block_figure route_overflow $count
   if {$count > 0} {
