@@ -9,7 +9,7 @@ SLICE_VIEWS ?= $(BUILD)/lc_slice/pnr/views
 SIGNOFF_RUN_lc_slice ?= $(BUILD)/signoff/lc_slice
 SIGNOFF_RUN_lc_top ?= $(BUILD)/signoff/lc_top
 
-.PHONY: timing-checks flat-timing clock-arrivals ir-spread correlation stage-margins test-timing \
+.PHONY: timing-checks flat-timing clock-arrivals ir-spread ir-split correlation stage-margins test-timing \
 	flat-timing-SS flat-timing-FF correlation-lc_slice correlation-lc_top \
 	stage-margins-lc_slice stage-margins-lc_top
 
@@ -118,6 +118,42 @@ ir-spread:
 	@python3 scripts/ir_spread.py judge --nets $(SPREAD_NETS) \
 		--voltages $(foreach net,$(SPREAD_NETS),$(SPREAD_BUILD)/$(net).voltage.csv) \
 		--supply $(SPREAD_SUPPLY) --limit $(SPREAD_LIMIT)
+
+# Parts of the top's drop as sign-off draws the slices' current
+# Each case solves the drop with the pins uncut and sign-off's resistances,
+# once as it is and once with each part of the path taken as ideal. What a
+# case removes from the whole is that part's share.
+SPLIT_BUILD := $(TIMING_BUILD)/split
+SPLIT_RUN ?= $(SIGNOFF_RUN_lc_top)
+SPLIT_SOURCES ?= $(TOP_POWER_SOURCES)
+SPLIT_CASES := whole: pins:M5 stack_vias:V5_V6_V7_V8 m6_m7_straps:M6_M7 m8_m9_mesh:M8_M9
+
+# split_session(case, ideal layers, net)
+define split_session
+mkdir -p $(SPLIT_BUILD)/$(1) && \
+TECH_TCL=$(TECH_TCL) BLOCK_LEF=$(SLICE_VIEWS)/lc_slice.lef LAYOUT=$(BUILD)/lc_top/final/lc_top.def \
+RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules LAYER_RC_FITTED=flow/tech/layer_rc_fitted.tcl SUPPLY=$(SPREAD_SUPPLY) \
+RESISTANCES=$(SPLIT_BUILD)/resistances.txt IDEAL_LAYERS="$(subst _, ,$(2))" \
+POWERS=$(SPLIT_BUILD)/powers.tsv POINTS=$(SPLIT_BUILD)/points.txt POINT_SIZE=1.6 NET=$(3) \
+VOLTAGE_FILE=$(SPLIT_BUILD)/$(1)/$(3).voltage.csv \
+openroad -no_splash -threads 1 -exit scripts/ir_spread.tcl < /dev/null > $(SPLIT_BUILD)/$(1)/$(3).log 2>&1 \
+|| { tail -n 5 $(SPLIT_BUILD)/$(1)/$(3).log; exit 1; }
+endef
+
+ir-split:
+	@mkdir -p $(SPLIT_BUILD)
+	@python3 scripts/ir_spread.py ohms $(SPLIT_RUN)/ir/VDD.tcl --output $(SPLIT_BUILD)/resistances.txt
+	@python3 scripts/ir_spread.py inputs --sources $(SPLIT_SOURCES) \
+		--instances $(SPLIT_RUN)/power/instances.tsv --block lc_slice \
+		--block-report $(SIGNOFF_RUN_lc_slice)/report.json \
+		--points $(SPLIT_BUILD)/points.txt --powers $(SPLIT_BUILD)/powers.tsv
+	@pids=""; \
+	$(foreach case,$(SPLIT_CASES),$(foreach net,$(SPREAD_NETS),{ $(call split_session,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))),$(net)); } & pids="$$pids $$!"; )) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	[ $$status = 0 ] || { echo "FAIL drop split: a session failed"; exit 1; }
+	@python3 scripts/ir_spread.py parts --nets $(SPREAD_NETS) --supply $(SPREAD_SUPPLY) \
+		--cases $(foreach case,$(SPLIT_CASES),$(word 1,$(subst :, ,$(case)))=$(SPLIT_BUILD)/$(word 1,$(subst :, ,$(case)))) \
+		| tee $(SPLIT_BUILD)/parts.txt
 
 # Correlation of global-route slack with signed-off slack
 # The global-route side is the last global route, after its repair, whose

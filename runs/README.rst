@@ -198,3 +198,12 @@ each run that decided something.
      - 0
      - 0
      - 13,210 placed cells, 58.6%
+   * - :doc:`r11_top_drop_grid`
+     - 3c3ba93 to ffcbe46, four grids
+     - lc_top
+     - power and drop sign-off of each grid, routed to GDS
+     - +33.7 / 0 (final stage, attempt 4)
+     - +14.5 (FF)
+     - 0
+     - 0
+     - drop 2.84% / 2.80% before, 1.26% / 1.15% after

@@ -116,6 +116,47 @@ def judge(args):
     print("PASS spread drop")
 
 
+def ohms(args):
+    """The resistance table that a sign-off run gave its drop solver, one layer a line."""
+    text = read(args.script)
+    found = re.search(r"set ::so::ohms \[list (.*?)\]", text)
+    if not found:
+        fail(f"no resistance table in {args.script}")
+    values = re.findall(r'"(\w+)" "([\d.eE+-]+)"', found.group(1))
+    layers = {layer for layer, _ in values}
+    missing = [layer for layer in ("M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9") if layer not in layers]
+    if missing:
+        fail(f"{args.script} gives no resistance of {', '.join(missing)}")
+    with open(args.output, "w") as output:
+        output.write("".join(f"{layer} {value}\n" for layer, value in values if not layer.startswith("Pad")))
+    print(f"{args.output}: {len(values)} resistances from {args.script}")
+
+
+def worst_drop(path, net, ground, supply):
+    rows = read(path).splitlines()[1:]
+    if not rows:
+        fail(f"{path} holds no node")
+    worst = max(rows, key=lambda row: float(row.split(",")[5]) if net == ground else -float(row.split(",")[5]))
+    fields = worst.split(",")
+    voltage = float(fields[5])
+    return (voltage if net == ground else supply - voltage), fields[0]
+
+
+def parts(args):
+    """Worst drop of each case, and what taking each part as ideal removes from the first case's."""
+    cases = [case.split("=", 1) for case in args.cases]
+    print(f"{'case':<28}" + "".join(f"{net:>22}" for net in args.nets))
+    base = {}
+    for name, folder in cases:
+        cells = []
+        for net in args.nets:
+            drop, where = worst_drop(f"{folder}/{net}.voltage.csv", net, args.ground, args.supply)
+            base.setdefault(net, drop)
+            share = "" if not base or name == cases[0][0] else f" -{(base[net] - drop) * 1000:.1f}"
+            cells.append(f"{drop * 1000:6.2f} mV {100 * drop / args.supply:5.3f}%{share:>6}")
+        print(f"{name:<28}" + "".join(f"{cell:>22}" for cell in cells))
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -137,8 +178,16 @@ def main():
     command.add_argument("--ground", default="VSS")
     command.add_argument("--supply", type=float, required=True)
     command.add_argument("--limit", type=float, required=True)
+    command = commands.add_parser("ohms")
+    command.add_argument("script")
+    command.add_argument("--output", required=True)
+    command = commands.add_parser("parts")
+    command.add_argument("--nets", nargs="+", required=True)
+    command.add_argument("--cases", nargs="+", required=True, help="NAME=FOLDER, the whole case first")
+    command.add_argument("--ground", default="VSS")
+    command.add_argument("--supply", type=float, required=True)
     args = parser.parse_args()
-    {"split": split_lef, "inputs": inputs, "judge": judge}[args.command](args)
+    {"split": split_lef, "inputs": inputs, "judge": judge, "ohms": ohms, "parts": parts}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -45,6 +45,22 @@ if {[catch {
     [$tech_db findLayer $cut] setResistance $ohms
   }
 
+  # For the split of a drop: another table of resistances (a layer and its
+  # ohms a square or a cut on each line), and layers taken as ideal
+  if {[info exists ::env(RESISTANCES)] && $::env(RESISTANCES) ne ""} {
+    set channel [open $::env(RESISTANCES)]
+    foreach line [split [string trim [read $channel]] \n] {
+      lassign $line layer ohms
+      [$tech_db findLayer $layer] setResistance $ohms
+    }
+    close $channel
+  }
+  if {[info exists ::env(IDEAL_LAYERS)]} {
+    foreach layer $::env(IDEAL_LAYERS) {
+      [$tech_db findLayer $layer] setResistance 1e-6
+    }
+  }
+
   # Supplies and instance power
   # No Liberty is read, or the solver would add power of its own to the
   # table's.
