@@ -6,8 +6,15 @@ through it: register ranks against the latency limit, frame timing of the
 noise vector, pivots of rounded targets, seeds, estimator dwell, resets at
 each phase of an access, the floorplan's outline and the port budgets. Each
 row below is a case that broke the plan, with the fix now in the
-specification and the test or run that must show it. Rows R13 to R17 come from
-a second reading of the plan, in which nothing was run.
+specification and the test or run that shows it. Rows R13 to R17 come from
+a second reading of the plan.
+
+The testbench runs named below run in CI (``make test``, through sign-off's
+``bench`` check on the RTL) and again in the closing run (run r12), where
+sign-off's ``gatesim`` check repeats every run on the synthesized and on
+the final netlist of each level, from three random starts and from all
+ones. Those starts also fill both SRAM models and every register with
+random contents or ones before the reset acts.
 
 .. list-table::
    :header-rows: 1
@@ -69,8 +76,12 @@ a second reading of the plan, in which nothing was run.
      - high
      - Per-slice profile-valid map, cleared by the core reset and set by a
        profile's last row; a sample of an invalid profile passes unchanged.
-     - testbench run ``reset_core`` in mid-refit and mid-traffic; gate-level
-       runs from random memory contents are not run yet
+     - testbench run ``reset_core`` in mid-refit and mid-traffic, on the RTL
+       and, by sign-off's ``gatesim`` check, on the final netlists from three
+       random starts and from all ones, which fill the profile SRAMs and the
+       valid maps before reset (run r12). A run that loads chosen wrong
+       contents into an SRAM after reset, or shifts them in through scan, is
+       not run
    * - R7
      - An access acknowledged by the core just before a core reset was
        reported as an error although it had taken effect, and a core reset
@@ -87,7 +98,9 @@ a second reading of the plan, in which nothing was run.
      - high
      - SRAMs side by side, SRAM region at most 84 um tall, top aspect ratio
        at most 1.15.
-     - floorplan check in CI
+     - floorplan check (``scripts/check_floorplan.py``) in CI and in the
+       closing run's ``check-floorplan`` (run r12); the top's outline goal
+       of 40,520 um2 in its sign-off
    * - R9
      - The top's share of the impaired-sample budget (94 ps) was below a
        channel repeater, a slice's length of M7 and a port buffer (about 111
@@ -95,14 +108,16 @@ a second reading of the plan, in which nothing was run.
      - high
      - Slice budgets of 60% on inputs and 70% on outputs, giving the top 188
        ps each way.
-     - placed timing of the top's port paths; flat timing across both levels
+     - the top's sign-off timing of its port paths and flat timing across
+       both levels (``make flat-timing``), both in the closing run (run r12)
    * - R10
      - A unit-by-unit estimate gave 15,500 to 22,700 cells per slice, and the
        multiplier parameter can only lower the count.
      - medium
      - Count at the first synthesis, size the inverse-CDF table from its
        accuracy target, and correct the planned size rather than pad.
-     - first-synthesis cell count per unit in the run records
+     - first-synthesis cell count per unit (run r01); the size check of
+       each level's sign-off against the corrected planned sizes (run r12)
    * - R11
      - A slice receiving a valid sample in every cycle held the single refit
        engine on its row write, so no other slice was refit.
@@ -127,7 +142,7 @@ a second reading of the plan, in which nothing was run.
        synchronous as well as release.
      - testbench runs ``reset_core``, ``reset_reg`` and ``reset_bus`` with the
        exact cycle numbers of the interface's reset table; the crossings
-       check of the top's sign-off (run r07), which finds each raw reset only
+       check of the top's sign-off (run r12), which finds each raw reset only
        at its synchronizer
    * - R14
      - An idle slice produced no tapped frames, so the frame limit of R5
@@ -172,4 +187,6 @@ a second reading of the plan, in which nothing was run.
      - Each clock domain has its own scan enable (``scan_en``,
        ``scan_en_bus``, ``scan_en_reg``), timed to its own clock, as the
        chains already were.
-     - placed timing of the top (run r04); scan shift check of all 13 chains
+     - the top's sign-off timing in mode ``shift`` and ``func`` (run r12);
+       the scan shift check of every chain of both final netlists
+       (``make final-checks``, run r12)

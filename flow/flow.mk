@@ -4,7 +4,7 @@ FLOW_DIR ?= flow
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TECH_TCL ?= $(BUILD)/tech/tech.tcl
-PNR_THREADS ?= 6
+PNR_THREADS ?= 8
 
 NETLIST_lc_slice ?= $(BUILD)/lc_slice/synth/lc_slice.v
 NETLIST_lc_top ?= $(BUILD)/lc_top/synth/lc_top.v
