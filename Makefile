@@ -143,8 +143,8 @@ $(TOP_POWER_SOURCES): $(BUILD)/lc_top/final/lc_top.odb scripts/power_sources.py
 .PHONY: signoff
 signoff: route-lc_slice route-lc_top $(TOP_POWER_SOURCES)
 	@failed=""; \
-	signoff run signoff/lc_slice.toml || failed="$$failed lc_slice"; \
-	signoff run signoff/lc_top.toml || failed="$$failed lc_top"; \
+	signoff run signoff/lc_slice.toml $(SIGNOFF_FLAGS) || failed="$$failed lc_slice"; \
+	signoff run signoff/lc_top.toml $(SIGNOFF_FLAGS) || failed="$$failed lc_top"; \
 	for target in final-checks check-floorplan timing-checks; do $(MAKE) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
