@@ -142,6 +142,17 @@ doc/images/%_placed.png: $(BUILD)/%/pnr/10_detail_place.odb $(FLOW_DIR)/image.tc
 	openroad -exit -no_splash $(FLOW_DIR)/image.tcl > $(BUILD)/$*/pnr/logs/image.log 2>&1
 	convert $(BUILD)/$*/pnr/placed_full.png -resize $(IMAGE_WIDTH) -colors 32 PNG8:$@
 
+# The placed top with its slices, SRAMs, bus stages and channels labelled
+doc/images/lc_top_labelled.png: $(BUILD)/lc_top/pnr/10_detail_place.odb $(FLOW_DIR)/image.tcl scripts/label_placement.py
+	@mkdir -p $(@D) $(BUILD)/lc_top/pnr/logs
+	LEVEL=lc_top PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) TECH_TCL=$(TECH_TCL) \
+	SLICE_VIEWS=$(SLICE_VIEWS) CORNER=SS IMAGE_DEF=$(BUILD)/lc_top/pnr/10_detail_place.def IMAGE_DIE=1 \
+	IMAGE_FILE=$(BUILD)/lc_top/pnr/placed_die.png QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_splash $(FLOW_DIR)/image.tcl > $(BUILD)/lc_top/pnr/logs/image_labelled.log 2>&1
+	python3 scripts/label_placement.py $(BUILD)/lc_top/pnr/10_detail_place.def $(BUILD)/lc_top/pnr/placed_die.png \
+		--slice-size 67.392 83.7 --sram-size 16.72 84 --output $(BUILD)/lc_top/pnr/placed_labelled.png
+	convert $(BUILD)/lc_top/pnr/placed_labelled.png -resize 560 -colors 64 PNG8:$@
+
 define routed_image_rule
 doc/images/$(1)_routed.png: $(BUILD)/$(1)/final/$(1).odb $(FLOW_DIR)/image.tcl
 	@mkdir -p $$(@D) $(BUILD)/$(1)/pnr/logs
@@ -154,7 +165,8 @@ endef
 $(foreach level,lc_slice lc_top,$(eval $(call routed_image_rule,$(level))))
 
 views-lc_slice: $(top_inputs)
-images: $(foreach level,lc_slice lc_top,doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
+images: $(foreach level,lc_slice lc_top,doc/images/$(level)_placed.png doc/images/$(level)_routed.png) \
+	doc/images/lc_top_labelled.png
 
 # Floorplan and scan targets of the placed levels
 check-floorplan: place-lc_slice place-lc_top

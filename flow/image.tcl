@@ -8,7 +8,15 @@ foreach lef [concat $tech(lefs) $tech(macro_lefs) $block_lefs] {
 read_def $::env(IMAGE_DEF)
 
 # Cells, macros, blockages and pins, without the grid's wires
-save_image -width $image_width \
+# A picture to be labelled spans the die exactly, so that its scale is known.
+set area {}
+if {[info exists ::env(IMAGE_DIE)]} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set area [list -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]]
+}
+save_image -width $image_width {*}$area \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
   $::env(IMAGE_FILE)
