@@ -129,6 +129,9 @@ include mk/rcfit.mk
 # ECO stage shown on a slice that misses hold
 include mk/eco_demo.mk
 
+# Hand-off views, the flow's baseline and their checks
+include mk/handoff.mk
+
 # Feed points of the top, standing for the ASIC's bumps: each rail's 16 um
 # bumps on a 50 um grid, fed at three points along each M9 strap under them
 TOP_POWER_SOURCES := signoff/lc_top.power.toml
@@ -199,6 +202,6 @@ early: place-lc_slice place-lc_top
 	signoff run signoff/lc_top.toml --early $(BUILD)/lc_top/pnr/10_detail_place.def --out $(SIGNOFF_OUT)/early-lc_top
 
 # What CI runs on every landing
-ci: test test-checks test-timing test-rcfit check-scan check-reset equiv-lc_slice-placed early
+ci: test test-checks test-timing test-rcfit test-handoff check-scan check-reset equiv-lc_slice-placed early
 	python3 scripts/check_floorplan.py lc_slice
 	python3 scripts/check_floorplan.py lc_top

@@ -32,7 +32,11 @@ set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written with writing_timing_view set to 1, because a
+# driver on a clock port would count into every arc of the view.
+if {![info exists ::writing_timing_view] || !$::writing_timing_view} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

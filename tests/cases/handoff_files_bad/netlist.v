@@ -1,0 +1,5 @@
+module case_block (a, y);
+  input a;
+  output y;
+  BUFx2_ASAP7_75t_L u_buffer (.A(a), .Y(y));
+endmodule
