@@ -1,77 +1,453 @@
 Integration notes
 =================
 
-The emulator ASIC carries four ``lc_top`` blocks. Each is a hardened block
-with its own four ``lc_slice`` instances inside, delivered as GDS, LEF,
-Liberty (slow and fast), a netlist, SPEF and the SDC of each mode. This page
-lists what the chip level must provide and what it can rely on.
+The emulator ASIC carries four ``lc_top`` blocks side by side, each passing a
+neighbour's 528-bit bus from its west edge to its east edge. Each block is
+hardened with its own four ``lc_slice`` instances inside and is delivered as
+views only. This page gives what the chip level can rely on at the block's
+edge and what it must provide. What the ports do cycle by cycle is specified
+in *Levanter-LC interface*.
 
-Straps and clocks
------------------
+Views
+-----
 
-Tie ``cfg_block_id`` differently on each of the four blocks (0 to 3). The
-Gaussian generators fold it into their seeds, so blocks that share a host seed
-still add independent noise. The strap is timed as a ``clk_core`` input, but
-it must not change while the block runs.
-
-``clk_core``, ``clk_bus`` and ``clk_reg`` are asynchronous to one another and
-each must run while its reset is asserted, because every reset is
-synchronized on its own clock before use. In scan shift all three run at
-100 MHz from their own ports.
-
-Resets
-------
-
-The three resets are independent. A core reset keeps the factor and target
-memories but clears the profile-valid maps and the loaded map, so after it
-every sample passes unchanged until the host commits targets again or issues
-``REFIT_CMD`` for each pair whose target the memory still holds. The register
-port survives a core reset and answers accesses during it with ``reg_err``.
-
-Port timing
------------
+``make handoff`` writes every view from the signed-off layouts into
+``build/handoff``, with a manifest (``MANIFEST.tsv``) that lists each file
+and where it came from.
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
+   * - path
+     - contents
+   * - ``lc_top/lc_top.gds``
+     - layout, the slices merged in, the SRAMs as empty cells
+   * - ``lc_top/lc_top.lef``
+     - abstract: M1 to M7 covered whole, the M8 and M9 straps as drawn
+   * - ``lc_top/lc_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing views, written from the signed-off parasitics
+   * - ``lc_top/lc_top.v``, ``lc_top.pg.v``
+     - netlist as sign-off wrote it, without and with supply pins
+   * - ``lc_top/lc_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of each corner (ASAP7 has one set of extraction rules, so
+       the three are the same)
+   * - ``lc_top/lc_top.func.sdc``, ``lc_top.shift.sdc``
+     - stand-alone constraints of each mode, numbers only
+   * - ``lc_top/lc_top_pins.csv``
+     - every pin with its direction, edge, layer, order along the edge and position
+   * - ``lc_slice/``
+     - the same set for the slice
+   * - ``baseline/``
+     - the flow's technology set-up, layer RC, stage margins and constraints
+       (see *Layout flow*)
+
+The chip level needs only ``lc_top``. The slice's files are there for flat
+timing and for reading the top's views.
+
+Straps
+------
+
+Tie ``cfg_block_id[1:0]`` to a different value on each of the four blocks
+(0 to 3). The Gaussian generators fold it into their seeds, so blocks that
+share a host seed still add independent noise. The state is loaded while the
+core reset is held and on ``cfg_reseed``, so the strap must not change while
+the block runs. It is timed as a ``clk_core`` input with 20% of the period
+(188 ps) outside the block. Its pins stand on the north edge above the channel cross, beside ``clk_core``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - edge
+     - period, func
+     - period, shift
+     - setup / hold uncertainty
+     - contents
+   * - ``clk_core``
+     - north, above the channel cross
+     - 941.176 ps
+     - 10 ns
+     - 30 / 8 ps
+     - slices, estimator, refit engine, target SRAMs, core end of the
+       register handshake
+   * - ``clk_bus``
+     - west
+     - 1000 ps
+     - 10 ns
+     - 30 / 8 ps
+     - the two bus register stages
+   * - ``clk_reg``
+     - north
+     - 10 ns
+     - 10 ns
+     - 300 / 8 ps
+     - register port and its end of the handshake
+
+The three clocks are asynchronous to one another. None is divided or made
+inside the block. Each must run while its reset is held, because every reset
+is synchronized on its own clock. Timing was signed off in both modes at SS
+(0.63 V, 100 C) and FF, with 5% on-chip variation on cells and wires.
+
+Every port budget counts from the mean clock arrival at the block's own
+registers of that clock, not from the clock pin. The chip's clock tree must
+therefore treat each clock pin of ``lc_top`` as a sink whose insertion delay
+is the one its Liberty gives, and balance it so that the block's registers
+are clocked with the chip registers that drive and capture its ports (the
+fading engine's, the formatter's and the host's). Inside the block the
+clock tree reaches the slices' registers together with the top's own, and
+the remaining spread is given with the release figures below.
+
+Insertion delay of ``clk_core`` from its pin to the registers, as the
+Liberty gives it (clock-tree path arcs, earliest to latest, at 40 ps input
+transition, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - SS
+     - TT
+     - FF
+   * - ``lc_slice``, ``clk_core`` (release run)
+     - 132.9 to 150.2
+     - 99.5 to 114.7
+     - 80.1 to 94.4
+   * - ``lc_top``, ``clk_core`` (release run)
+     - 
+     - 
+     - 
+   * - ``lc_top``, ``clk_bus`` (release run)
+     - 
+     - 
+     - 
+   * - ``lc_top``, ``clk_reg`` (release run)
+     - 
+     - 
+     - 
+
+The neighbour bus needs care at the chip level. Each block meets 450 ps of
+outside delay on ``nbr_in`` and on ``nbr_out``, but the two budgets of an
+abutted pair are not a split of one period. The sending block may take up
+to 520 ps (the period less 450 ps and the 30 ps uncertainty) to bring data
+to its ``nbr_out`` pin, while the receiving block assumes the data at its
+``nbr_in`` pin within 450 ps of its own clock. The abutted path from
+one block's second bus stage to the next block's first stage must therefore
+be timed at the chip level with both blocks' Liberty, and ``clk_bus`` must be
+balanced between neighbouring blocks' bus registers.
+
+Resets
+------
+
+Each of ``rst_core_n``, ``rst_bus_n`` and ``rst_reg_n`` is active low,
+asynchronous and independent of the others. Each enters only its own
+synchronizer, which asserts at once and releases on its clock. The chip must
+hold a reset for at least 8 cycles of its clock with that clock running, and
+must assert all three at power-up. The wire from each reset pin to its
+synchronizer is bounded at 900 ps, and no release timing is asked of the
+chip. The block's behaviour for each reset alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - ports while it is held
+     - ports after it ends
+     - kept
+   * - ``rst_core_n``
+     - ``impN_valid`` low, link sums dropped. ``impN_i``, ``impN_q`` and
+       ``impN_ant`` hold their last value. The register port keeps working,
+       and every access that reaches the core gets ``reg_err`` with no effect
+       (a read returns 0). ``nbr_out`` is not affected.
+     - A link sum captured at the 7th ``clk_core`` edge after the pin rises
+       is processed, one at the 6th is dropped. A register access that
+       reaches the core from the 5th edge on is served. No profile is valid,
+       so every sample passes unchanged until the host commits targets or
+       issues ``REFIT_CMD``.
+     - factor and target memory contents, register port and handshake
+   * - ``rst_reg_n``
+     - ``reg_ack`` and ``reg_err`` low, ``reg_rdata`` 0, ``reg_req``
+       ignored. Both ends of the handshake return to idle.
+     - ``reg_req`` sampled at the 5th ``clk_reg`` edge after the pin rises
+       starts an access. The core end leaves reset at the 5th ``clk_core``
+       edge.
+     - all core state and configuration, the sample path
+   * - ``rst_bus_n``
+     - ``nbr_out`` is 0 from the 3rd ``clk_bus`` edge after the pin falls.
+     - ``nbr_in`` captured at the 5th ``clk_bus`` edge after the pin rises
+       reaches ``nbr_out`` two cycles later.
+     - everything else
+
+The impaired-sample data outputs are not reset and are undefined until the
+first valid sample after power-up. Our four-state check confirms that
+``impN_valid``, ``reg_ack``, ``reg_err`` and ``nbr_out`` are known after each
+reset alone. It does not judge the data outputs.
+
+Port timing
+-----------
+
+Each port is timed with a ``BUFx2_ASAP7_75t_L`` driver and a 10 fF load
+(``[[timing.port]]`` entries of ``signoff/lc_top.toml`` and the constraints).
+A chip driver that is weaker, or a load above 10 fF, must be timed again with
+the block's Liberty. The delays below are outside the block, counted from the
+clock's mean arrival at the block's registers. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
      - edge
      - clock
-     - outside the block
-   * - link sums ``lnkN_*``
-     - north
+     - func
+     - shift
+   * - ``lnkN_valid``, ``lnkN_i``, ``lnkN_q``, ``lnkN_ant``, ``lnkN_tag``
+     - north, over slice N's column
      - clk_core
-     - input delay 376 ps
-   * - impaired samples ``impN_*``
-     - south
+     - input 376 ps
+     - input 5 ns
+   * - ``impN_valid``, ``impN_i``, ``impN_q``, ``impN_ant``
+     - south, under slice N's column
      - clk_core
-     - output delay 470 ps
-   * - neighbour bus ``nbr_in``, ``nbr_out``
-     - west, east
+     - output 470 ps
+     - output 5 ns
+   * - ``nbr_in``
+     - west
      - clk_bus
-     - 450 ps each way
-   * - register port ``reg_*``
+     - input 450 ps
+     - input 5 ns
+   * - ``nbr_out``
+     - east
+     - clk_bus
+     - output 450 ps
+     - output 5 ns
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - north
      - clk_reg
-     - 4 ns each way
-   * - scan
+     - input 4 ns
+     - input 5 ns
+   * - ``reg_ack``, ``reg_err``, ``reg_rdata``
      - north
-     - each chain's clock
-     - half the shift period each way
+     - clk_reg
+     - output 4 ns
+     - output 5 ns
+   * - ``cfg_block_id``
+     - north
+     - clk_core
+     - input 188 ps
+     - input 5 ns
+   * - ``scan_en``, ``scan_in[0:9]``, ``scan_out[0:9]``
+     - north
+     - clk_core
+     - half the period
+     - 5 ns, ``scan_en`` held at 1
+   * - ``scan_en_bus``, ``scan_in[10:11]``, ``scan_out[10:11]``
+     - north
+     - clk_bus
+     - half the period
+     - 5 ns, ``scan_en_bus`` held at 1
+   * - ``scan_en_reg``, ``scan_in[12]``, ``scan_out[12]``
+     - north
+     - clk_reg
+     - half the period
+     - 5 ns, ``scan_en_reg`` held at 1
+   * - ``rst_core_n``, ``rst_bus_n``, ``rst_reg_n``
+     - north, west, north
+     - none
+     - at most 900 ps to the synchronizer
+     - as in func
 
-Every port is timed with a BUFx2_ASAP7_75t_L driver and a 10 fF load. Port
-delays count from the mean clock arrival at the block's registers, so the chip
-level must balance its clock to that insertion delay, which the block's
-Liberty gives.
+In the functional mode the three scan enables must be held at 0.
 
-Bus bit k of ``nbr_in`` and ``nbr_out`` sits at the same height on the west and
-east edges, so neighbouring blocks abut bit for bit.
+Bus abutment
+------------
+
+``nbr_in`` enters on the west edge and ``nbr_out`` leaves on the east edge,
+both on M6, in the neighbour's bit order with bit 0 lowest. Bit k of both
+buses stands at exactly the same height, so a block abutted to the east of
+another meets every bit without a jog. The pins lie within the height of the
+north row of slices, where the bus crosses the block on M6. Their pitch is
+0.128 um (two M6 tracks), except that a position facing one of the grid's M6
+straps is skipped, so that every bit keeps a free track into the block.
+The exact heights are in ``lc_top_pins.csv``, and they move whenever the
+grid's M6 straps move. ``clk_bus`` and ``rst_bus_n`` also enter on the west
+edge. Between ``nbr_in`` and ``nbr_out`` there are exactly two registers on
+``clk_bus`` and no other logic.
 
 Power
 -----
 
-The block's power grid tops out in an M8 and M9 mesh. The static drop budget
-is 1.7% of the supply for the top and 0.3% for each slice (split so after
-the slice measured 0.16%), with the top fed at
-points on its M9 straps on a 50 um grid per rail. The chip's bumps must give
-at least that density of feed points over the block.
+The block has one supply pair, VDD and VSS. Its supply pins are the M9
+straps, 1.4 um wide, vertical and running the whole core height, with each net
+every 5 um and the two nets alternating. Sign-off fed the block at points
+that stand for the ASIC's bumps (``signoff/lc_top.power.toml``, written by
+``scripts/power_sources.py`` from the final DEF). Each rail has 16 um bumps on
+a 50 um grid, the VSS grid offset by half a pitch in both directions, the two
+grids centred on the die, and only bumps whose pad lies wholly on the die
+kept. On the 203.904 x 198.720 um die this gives 16 bumps per rail, VDD
+centred at x = 39.452 + 50i um and y = 36.860 + 50j um, VSS at
+x = 14.452 + 50i um and y = 11.860 + 50j um (i and j from 0 to 3). Each bump
+feeds three points on every M9 strap of its net under its pad, at its centre
+height and 7 um above and below it.
+
+The static drop limit of 2% of the supply per rail is shared out inside the
+block, 1.7% for the top's grid and 0.3% for each slice's, counted from the
+feed points. The chip's grid must therefore hold each of these bump positions
+at the nominal supply, with the chip's own drop budgeted outside the block's
+2%, and must give at least these feed points (or a denser bump grid) with the
+current of the release figures below, about a sixteenth of a rail's current
+at each bump. Each slice draws its current through its own M5 supply pins,
+which the top's M6 straps cross in VDD and VSS pairs.
+
+Layers over the block
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - lc_top
+     - lc_slice
+   * - M1
+     - supply rails
+     - supply rails
+   * - M2
+     - supply rails, signals
+     - supply rails, signals
+   * - M3, M4
+     - signals
+     - signals
+   * - M5
+     - signals, supply straps (0.12 um every 2.88 um) in the top's rows
+     - signals, supply straps that are also the supply pins
+   * - M6
+     - signals (the bus over the north slices), VDD and VSS strap pairs
+     - not used
+   * - M7
+     - signals, supply straps (0.544 um, each net every 5 um)
+     - not used
+   * - M8
+     - VDD and VSS strap pairs (1.6 um)
+     - not used
+   * - M9
+     - supply straps (1.4 um), the block's supply pins
+     - not used
+
+Nothing on M1 to M7 is free over the block, and its LEF covers those layers
+whole. M8 and M9 carry only the grid, and the LEF keeps their straps as
+drawn, so the gaps between straps are open in the abstract. No chip wire in
+those gaps was part of the block's sign-off.
+
+Scan
+----
+
+Thirteen chains run through every flop but the eight asynchronous flops of
+the four reset synchronizers, 14,138 scan flops in all (run r07). Chains never
+mix clock domains, so no lockup latch is needed. In shift, each clock runs at
+100 MHz from its own port with its domain's scan enable high. Lengths are as
+the scan shift check traced them on the final netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - logic
+     - clock
+     - scan enable
+     - length (flops)
+   * - 0 to 7
+     - slice N holds chains 2N and 2N+1
+     - clk_core
+     - ``scan_en``
+     - 1,123 (even chains), 1,122 (odd chains)
+   * - 8, 9
+     - the top's core logic
+     - clk_core
+     - ``scan_en``
+     - 2,007 each
+   * - 10, 11
+     - bus stages and the plain flops of the bus reset synchronizer
+     - clk_bus
+     - ``scan_en_bus``
+     - 529 each
+   * - 12
+     - register port
+     - clk_reg
+     - ``scan_en_reg``
+     - 86
+
+Chains are stitched by location, so the order of flops and the number of
+inversions along each chain come from the layout. The scan shift check writes
+both for every chain into ``build/checks/scan_lc_top/chains.json``, and a
+tester must take them from the release run's file. Only shift has been
+checked. No capture mode was signed off, and no test patterns have been made.
+
+What rests on the SRAMs' typical-only views
+-------------------------------------------
+
+The factor SRAMs (``fakeram7_256x32``, three per slice) and the target SRAMs
+(``fakeram_256x128``, two in the top) come with a typical view only, which
+serves every corner, and with no layout. Three results rest on them and are
+estimates:
+
+- Timing of paths into and out of the SRAMs. Their delays carry 10% each way
+  and their setup and hold checks 10% more, at every corner.
+- Power. Sign-off's figure on the workload at TT takes the SRAMs from their
+  views (13.5 mW of the slice's 20.0 mW in run r07). The drop budget was
+  planned with the specification's 1.5 mW per 256x32 and 4 mW per 256x128
+  SRAM.
+- Static drop, which follows from that power, and in which the SRAMs' own
+  supply networks do not appear.
+
+The GDS holds the SRAMs as empty cells of their names, so their layout must
+come from elsewhere before a chip-level DRC or LVS, and no DRC or LVS has
+covered them.
+
+Figures of the release run
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lc_slice
+     - lc_top
+   * - setup slack, func, SS
+     - +45.6 ps
+     - +38.8 ps
+   * - hold slack, func, FF
+     - +10.6 ps
+     - +13.2 ps
+   * - setup slack, shift, SS
+     - +4,417 ps
+     - +710 ps
+   * - flat timing, top with its slices in place
+     - 
+     - setup +38.8 ps (SS), hold +10.6 ps (FF)
+   * - ``clk_core`` arrival spread over all registers
+     - 11.8 ps (SS), 14.3 ps (FF)
+     - 23.2 ps (SS), 18.9 ps (FF)
+   * - power on the workload, TT (estimate)
+     - 20.0 mW
+     - 111.4 mW, slices included
+   * - current per rail at 0.7 V (estimate)
+     - 28.6 mA
+     - 159 mA
+   * - static drop, sign-off (estimate)
+     - 0.136% VDD, 0.131% VSS
+     - 1.261% VDD, 1.152% VSS
+   * - static drop, own check with the slices' current spread (estimate)
+     - 
+     - 0.594% VDD, 0.666% VSS
+
+Not signed off or only estimated
+--------------------------------
+
+- Everything that rests on the SRAMs' typical-only views, as above.
+- Power and current come from one workload of the testbench at TT.
+- DRC runs on a sample of windows at each level (36 of 63 in the slice, 84 of
+  420 in the top), with four further draws at each level in the release run.
+- Hold at FF is thin at both levels (the release figures above).
+- The four-state reset check covers the control outputs only.
+- Scan covers shift only, with no capture mode and no patterns.

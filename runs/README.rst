@@ -207,3 +207,21 @@ each run that decided something.
      - 0
      - 0
      - drop 2.84% / 2.80% before, 1.26% / 1.15% after
+   * - :doc:`r12_closing_run`
+     - da175f1, clean clone
+     - lc_slice
+     - sign-off, SIGNOFF PASS
+     - +45.6 / 0 (SS)
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 13,399 placed cells, 58.9%
+   * - :doc:`r12_closing_run`
+     - da175f1, clean clone
+     - lc_top
+     - sign-off, SIGNOFF PASS
+     - +38.8 / 0 (SS)
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 32,880 placed cells, 77.3%

@@ -1,0 +1,774 @@
+Layout flow
+===========
+
+Levanter-LC is built by a flow of our own on the installed ASAP7 platform:
+synthesis, a technology set-up that tightens the kit, and eighteen layout
+stages, each a short Tcl script of OpenROAD commands that the router runs.
+The same scripts build both levels. The slice (``lc_slice``) is built first,
+and the top (``lc_top``) then places four copies of it from the slice's
+abstract and timing views. What differs between the levels lives in
+``flow/lc_slice/settings.tcl`` and ``flow/lc_top/settings.tcl``, arranged by
+stage, and in the few level scripts that the floorplan needs (outline, pins,
+macros, power grid). Which tool runs each step, and its version, is given in
+``tools/README.rst``.
+
+The flow group takes this flow as its ASAP7 baseline: the technology set-up
+and its cell lists, the fitted layer RC, the stage margins and the
+constraints. ``make handoff`` copies them into ``build/handoff/baseline``
+together with the fit's extraction and the correlation of the final run.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make tech``
+     - technology set-up in ``build/tech``
+   * - ``make synth``
+     - netlist of each level in ``build/LEVEL/synth``
+   * - ``make place-LEVEL``
+     - stages 1 to 10 and the placed timing report
+   * - ``make views-lc_slice``
+     - the slice's LEF and its Liberty at SS, TT and FF
+   * - ``make route-LEVEL``
+     - stages 11 to 17, the final database and the GDS
+   * - ``make signoff``
+     - both levels from the RTL to GDS, sign-off of each level and every own
+       check
+   * - ``make fit-layer-rc``
+     - a new layer RC fit from the routed layouts (run by hand)
+   * - ``make handoff``
+     - the views and the baseline in ``build/handoff``
+
+The router runs on ``PNR_THREADS`` threads, 6 unless make is told otherwise.
+Synthesis and the equivalence checker use four (``tools/tools.mk``), the
+layer RC fit four and the own timing checks two.
+
+Stages and their files
+----------------------
+
+Every layout stage is started by the ``run_stage`` rule of ``flow/flow.mk``
+through ``flow/stage.tcl``. That wrapper sets the thread count, reads the
+technology set-up and the level's settings, loads the previous stage's
+database, sources the stage script and saves three files under
+``build/LEVEL/pnr``: the database (``NAME.odb``), a DEF and a netlist of the
+same name. The log goes to ``logs/NAME.log`` and the stage's figures to
+``reports/NAME.rpt``. Any Tcl error ends the stage with a failure.
+
+A stage is redone only when the content of its inputs changes. Before a
+stage runs, make hashes its script, the common inputs (``stage.tcl``, the
+technology set-up with its layer RC, the level's settings), any stage inputs
+(constraints, timing loaders, the slice's views at the top) and the previous
+database, and compares the hash with the one kept beside the saved database
+(``NAME.sha256``). A new time stamp alone redoes nothing, and a stage whose
+output comes out byte for byte the same stops the chain there. The technology
+set-up, synthesis and the equivalence runs are kept the same way by the
+``digest`` and ``keep`` functions of the Makefile, whose hash also covers the
+tool version and options.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - main work
+   * - ``1_floorplan``
+     - ``floorplan.tcl``, ``LEVEL/outline.tcl``
+     - reads the LEFs and the synthesized netlist, sizes die and core, rows
+       and tracks
+   * - ``2_pins``
+     - ``LEVEL/pins.tcl``
+     - pins by edge and in bit order
+   * - ``3_macros``
+     - ``LEVEL/macros.tcl``, ``check_macros.tcl``
+     - SRAMs, at the top also the slice array and the bus stage fences
+   * - ``4_taps``
+     - ``taps.tcl``
+     - rows cut at the macros, end caps and taps
+   * - ``5_power``
+     - ``LEVEL/power.tcl``
+     - power grid and its connection check
+   * - ``6_scan``
+     - ``scan.tcl``
+     - every plain flop swapped for its scan twin
+   * - ``7_global_place``
+     - ``global_place.tcl``
+     - constraint check, timing-driven global placement, fences released
+   * - ``8_scan_stitch``
+     - ``scan_stitch.tcl``
+     - chains stitched by location
+   * - ``9_repair``
+     - ``repair.tcl``
+     - port buffers, electrical and setup repair on estimated wires
+   * - ``10_detail_place``
+     - ``detail_place.tcl``
+     - legal placement, grid reach check
+   * - ``11_clock_tree``
+     - ``clock_tree.tcl``
+     - clock trees, SRAM clock pins hung on them
+   * - ``12_clock_repair``
+     - ``clock_repair.tcl``
+     - setup repair at SS, hold repair at SS and FF
+   * - ``13_global_route``
+     - ``global_route.tcl``
+     - global route, overflow judged
+   * - ``14_route_repair``
+     - ``route_repair.tcl``
+     - repair on global routes with incremental rerouting
+   * - ``15_detail_route``
+     - ``detail_route.tcl``
+     - detailed route and extraction
+   * - ``16_fill``
+     - ``fill.tcl``
+     - fill and decap cells, routing checked again
+   * - ``17_eco``
+     - ``eco.tcl``
+     - last repair of the filled layout, only where a figure misses
+   * - final
+     - ``final.tcl``
+     - checks, extraction and reports, saved to ``build/LEVEL/final``
+   * - GDS
+     - ``merge_gds.py``
+     - ``build/LEVEL/final/LEVEL.gds``
+   * - views
+     - ``abstract.tcl``, ``timing_model.tcl``
+     - the slice's LEF and Liberty in ``build/lc_slice/pnr/views``
+
+Placement is timed with ideal clocks at SS (``load_timing.tcl``), and the
+placed figures go to ``reports/timing_placed.rpt``. From the clock tree on,
+every stage loads SS and FF together (``load_corners.tcl``), repairs setup at
+SS and hold at both, and writes its figures against its own margins
+(``stage_report.tcl``). The detailed route, fill, ECO and final stages extract
+with OpenRCX and the platform's rules, write ``NAME.spef`` and time from it.
+The final stage names its log ``17_final``.
+
+Technology set-up
+-----------------
+
+``flow/tech/tech_setup.tcl`` reads the installed platform and writes
+``build/tech``. It never edits the kit and adds nothing to it. It only picks
+from it and bars cells, so every cell, rule and value of the platform that it
+does not touch stays as shipped. It stops with an error where the kit does not
+hold what it expects (one file per pattern, the same cells at every corner,
+the clock and tie cells among the allowed ones).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tech.tcl``, ``tech.json``
+     - everything below, for the flow and for the Python checks
+   * - ``libs_slow.txt``, ``libs_typical.txt``, ``libs_fast.txt``
+     - Liberty of the LVT and SLVT cells at SS, TT and FF
+   * - ``macro_libs.txt``, ``lefs.txt``
+     - the two SRAMs' views, the technology LEF and the cell LEFs
+   * - ``cells_allowed.txt``, ``cells_dont_use.txt``
+     - every cell of the chosen flavours, on one list or the other
+   * - ``cells_clock_buffers.txt``, ``cells_clock_inverters.txt``
+     - clock tree cells
+   * - ``layer_rc.tcl``
+     - wire RC per layer for the estimates
+
+The rules, in the order the script applies them:
+
+- Only LVT and SLVT cells are used. RVT is the slowest flavour and gains only
+  leakage, which no limit of the block asks for.
+- The SRAMs (``fakeram7_256x32``, ``fakeram_256x128``) ship one typical view,
+  which serves every corner. The constraints give their delays 10% each way
+  and their checks 10% more.
+- Don't-use is the platform's ``DONT_USE_CELLS`` plus our own patterns.
+  ``DFFHQx4`` and ``DFFLQx4`` have no scan twin. Falling-edge flops and
+  latches are barred because every register takes the rising edge and the
+  chains need no lockup. Flops and tie cells stay LVT. ``BUFx24`` and
+  ``CKINVDC`` cells are barred too. ``DFFASRHQNx1`` stays, since the reset
+  synchronizers need its asynchronous clear and never join a chain.
+- Clock trees are built from ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12``,
+  ``BUFx12f`` and ``BUFx16f`` (LVT). The inverters ``INVx4`` to ``INVx13``
+  are listed as clock cells as well.
+- Synthesis buffers ports with ``BUFx2_ASAP7_75t_L``, the driver that the
+  constraints assume, and takes constants from the LVT tie cells.
+- SLVT cells may be at most 28% of a level's cells. The cap is checked after
+  synthesis and on the placed and final layouts.
+- M1 to M7 take the fitted layer RC (below). M8 and M9 take the sheet
+  resistance of the extraction rules, since the platform gives them none and
+  the drop analysis stops without it. Clock wires are estimated from M4 and
+  M5, where the trees are routed, in place of the platform's figure, which is
+  near the mean of M1 to M3.
+
+The set-up is redone when the script, the fitted RC file, the platform's
+``config.mk`` or extraction rules, or the listing of its Liberty and LEF
+folders changes. Everything after it is then redone as well.
+
+Synthesis
+---------
+
+Synthesis runs ``tools/synth.tcl`` on each level at SS with the functional
+constraints of that level, and writes ``build/LEVEL/synth/LEVEL.v`` with a
+count of cells per unit and the SLVT share. Registers are kept one for one
+with the RTL under their own names and polarity, flops map only to cells with
+a scan twin, and no clock gates are inferred. The slice is synthesized first.
+The top sees the slice as a black box until its views exist. Every netlist is
+proved equal to its RTL by the equivalence checker (``make equiv``), and in
+CI the placed slice, with its chains stitched, is proved again. The
+synthesis settings and their reasons are given in ``tools/README.rst``.
+
+Floorplan to placement
+----------------------
+
+Objects are found by query (master names, port patterns, instance names), so
+no script holds a coordinate that the netlist could move. The settings below
+differ from the router's defaults or have no default.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - slice
+     - top
+     - reason
+   * - ``utilization``
+     - 0.54
+     - 0.38
+     - The slice's is the specification's starting figure. The top's applies
+       outside the slices and leaves the logic column room for the first bus
+       stage's fence.
+   * - ``aspect_ratio``
+     - 1.24
+     - from the array
+     - The slice's shape makes the top near-square (1.026, limit 1.15).
+   * - ``channel_width``, strips
+     - 
+     - 12 um, 5.4 um north and south, 8.1 um east
+     - The east strip holds the second bus stage's fence and the ``nbr_out``
+       port buffers.
+   * - die and array steps
+     - 0.432 x 0.54 um
+     - 0.432 x 2.16 um
+     - Slice corners land on the top's site grid and rows, and its M4 and M5
+       pins on the top's tracks.
+   * - pin layers
+     - M4 and M5
+     - M4 and M5, bus on M6
+     - The bus crosses the north slices on M6.
+   * - ``bus_pin_pitch``
+     - 
+     - 0.128 um
+     - Two M6 tracks a bit keep 528 bits within a slice's height. A position
+       that faces an M6 strap is skipped.
+   * - ``sram_pin_gap``, ``macro_row_halo_x``
+     - 8 um
+     - 1.08 um
+     - The slice's SRAM pin side keeps a row-free gap for pin access and hold
+       buffers.
+   * - ``macro_row_halo_y``
+     - 2.16 um
+     - 1.08 um
+     - Wires turn round the SRAM row's corners into the gaps. At 1.08 um the
+       slice overflowed there (run r08).
+   * - SRAM orientation
+     - R0
+     - MY, ten M4 pitches apart
+     - Pins face the logic. Abutted target SRAMs broke the M4 spacing (run
+       r06).
+   * - bus fences
+     - 
+     - 78 um tall, 65% full, 1.08 um gap
+     - Unfenced, the placer scattered the 1,056 bus flops through the
+       channels and global routing overflowed (run r06).
+   * - ``scan_band_height``
+     - 10 um
+     - 10 um
+     - Chains follow a serpentine over bands of this height.
+   * - ``max_wire_length``
+     - 200 um
+     - 200 um
+     - Longer nets get repeaters in electrical repair.
+   * - ``repair_setup_margin``
+     - 0
+     - 0
+     - Placement is timed with ideal clocks, so it asks for no margin.
+   * - routing layers
+     - M2 to M5
+     - M2 to M7
+     - The specification's layers. Clocks use M4 and up.
+
+Two settings carry no recorded reason: the tap distance of 20 um, where the
+platform's own flow uses 25 um, and the global placement density of 0.62
+(slice) and 0.60 (top). Both were set at the first placements, and no run
+has tried other values.
+
+Scan is inserted by database scripts because the router's own flow has no
+scan insertion for this kit. ``6_scan`` swaps each ``DFFHQNx*`` flop for the
+``SDFHx*`` twin of the same drive and Vt and connects its scan enable by its
+clock domain (``scan_enables`` in the settings). Until stitching, each flop's
+scan input takes its own output, so that nothing floats and placement sees
+no false fan-out. ``8_scan_stitch`` then orders each domain's flops in a
+serpentine over 10 um bands and cuts them into the chains that the settings
+list. At the top, no chain may end on the first flop of a synchronizer
+(``scan_chain_end_exclude``), because its output feeds the crossing.
+
+``7_global_place`` first runs the constraint check and fails on an
+unconstrained endpoint or an unclocked register, which CI relies on. After
+placement it releases the bus fences, so that the legalizer and the repairs
+can put buffers among the fenced cells, and fails on any supply pin left on
+no net.
+
+Power grid
+----------
+
+The slice has M1 and M2 rails on every row (0.018 um, 0.54 um pitch) and
+vertical M5 straps of 0.12 um every 2.88 um. The M5 straps are also the
+slice's supply pins, and they reach the SRAMs' M4 supply pins.
+
+The top has the same rails and M5 straps in its own rows and these straps
+over the whole die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch of each net
+     - placement
+   * - M6
+     - horizontal
+     - 0.544 um
+     - 9.504 um
+     - VDD and VSS in pairs 0.4 um apart, one of the pairs centred on each
+       slice row's pin middle
+   * - M7
+     - vertical
+     - 0.544 um
+     - 5 um
+     - VDD and VSS alternating
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 9.504 um
+     - pairs 1.04 um apart, above the M6 pairs
+   * - M9
+     - vertical
+     - 1.4 um
+     - 5 um
+     - VDD and VSS alternating, the grid's pins
+
+The pair pitch divides the 95.04 um between the two slice rows' middles into
+ten. We pair the horizontal straps because sign-off draws each slice's
+current at the middle of each of its M5 supply pins, and a pair there takes
+it from the pins on the shortest path. The M7 straps stand twice as dense as
+the mesh, since each M6 strap of a pair carries its slice row's whole current
+to them. M9 is 1.4 um wide to keep the deck's spacing of wide metal, and at a
+5 um pitch each 16 um bump lies over three or four straps of its net. Every via cut of
+the stack from M5 to M9 lands on a strap of its own layer, because a bare pad
+breaks the deck's maximum M6 width and its V7 enclosure (run r07). The M6 and
+M7 straps are 0.544 um, the widest that the deck allows on M6. At 0.16 um each
+M6 segment between an M7 strap and a slice pin dropped about 9 mV (run r09).
+Cut pitches of 0.078 um (M5 to M8) and 0.114 um (M8 to M9) keep the V6 spacing
+and the M8 to M9 via rules, which the grid builder's own pitches break. The
+stage fails if a bus pin faces a strap on M6, which would block its track.
+
+This grid came out of four attempts recorded in run r11, which took the
+top's drop under sign-off's model from 2.84% to 1.26%. Run r09's top had
+unpaired straps of each layer at the 10 um mesh pitch.
+
+Clock tree to final
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - reason
+   * - clock buffers, root
+     - the set-up's list, ``BUFx16f`` at the root
+     - 
+   * - ``clock_max_skew``
+     - 25 ps
+     - Unbounded, the tree builder spends skew on timing. 25 ps keeps the
+       port registers within sign-off's 30 ps of the mean arrival.
+   * - ``clock_max_slew``
+     - 60 ps
+     - Otherwise the builder aims at the libraries' slew limit.
+   * - ``clock_wire_layer``
+     - M5
+     - The trees are estimated where they are routed.
+   * - ``late_clock_masters``
+     - the level's SRAM
+     - SRAM clock pins stay off the tree while it is built. Each then gets a
+       buffer of its own, like the nearest register leaf and fed from that
+       leaf's input, so the SRAMs are clocked at the registers' level and are
+       no 25 fF load on a leaf.
+   * - timing corners
+     - setup at SS, hold at SS and FF
+     - The sign-off corners.
+   * - hold repair rounds
+     - up to 3, target raised by 1 ps each
+     - Legalization after hold repair took up to 0.1 ps off the result. The
+       first round aims at the margin itself, because a higher target buffers
+       the slice's scan enable further and costs the top its setup into the
+       slices. Hold repair keeps the setup margin (run r09).
+   * - ``routing_adjustment``
+     - slice M2 0.5, M3 0.3, M4 and M5 0.2. top M2 and M3 0.5, others 0
+     - M2 and M3 are kept for pin access under the multipliers and in the
+       logic column. At the top, upper layers with 10 to 20% taken off
+       overflowed a few gcells.
+   * - overflow judgement
+     - any gcell whose usage passes its full capacity
+     - The router's congestion report also lists gcells that pass only their
+       adjusted capacity while tracks are free. Those are counted apart and
+       do not stop the flow.
+   * - electrical repair on global routes
+     - only where a slew, capacitance or fanout limit is broken
+     - Otherwise it buffers most nets that cross the slices and crowds the
+       channels.
+   * - ``route_start_slack``
+     - -10 ps
+     - Detailed routing starts only from a global route with no overflow and
+       setup WNS no worse than this.
+   * - ``filler_masters``
+     - ``FILLERxp5``, ``FILLER`` and ``DECAPx1`` to ``DECAPx10``, LVT and
+       SLVT
+     - A gap takes the implant of its neighbours.
+
+Two stages remake the global route before they repair, because a saved
+database keeps its routes as guides, which take no incremental update. The
+route repair and the ECO stage then reroute only the nets that their repair
+changed. The final stage checks placement and both supply nets, refuses a
+layout with any routing violation left, extracts and writes
+``reports/timing_final.rpt`` with clock latency, skew, the worst paths of
+each corner and the electrical violators.
+
+The ECO stage
+-------------
+
+``17_eco`` is the last repair of a routed level, run on the filled layout
+from the fill stage's extraction (run r10). It repairs only where setup at SS
+is under ``setup_margin(eco)``, hold at SS or FF under ``hold_margin(eco)``,
+or a slew, capacitance or fanout limit is broken. Both margins are the
+detailed route's, 10 and 6 ps. Where every figure is met it writes the
+database exactly as it came. That is the normal case, and in run r10 neither
+level had anything to repair and each ``17_eco`` DEF and netlist equalled the
+``16_fill`` one.
+
+Where it repairs, it works in this order. Fill comes out. Repair may only
+size and add buffers (setup repair skips pin swaps, cloning and buffer
+removal). A cell that the repair only moved goes back, the new and resized
+cells are legalized with every other cell locked, and the nets whose pins
+changed lose their wires and are routed again incrementally. If the router
+stops on a pin with no access point (DRT-1231), every signal net is routed
+again from its guides once. Fill goes back, the routing is checked again, and
+the stage extracts and reports the figures before and after with the cells
+added, resized, removed and moved back and the nets rerouted.
+
+Run r10 showed it on a copy of the slice built without hold repair: 436
+buffers and one resized buffer took hold at FF from -18.3 ps to +11.2 ps, with
+687 nets rerouted, and ``signoff/lc_slice.eco.toml`` judged the result with
+the slice's limits and its layout frozen against the ``16_fill`` DEF. Setup
+and electrical repair in this stage have run on no layout, because no build
+missed them, and one repair round can stop short of its margin, which the
+stage then reports as missed.
+
+GDS and views
+-------------
+
+``flow/merge_gds.py`` merges each level's final DEF with the platform's cell
+layouts in KLayout, and at the top with the routed slice's GDS. The SRAMs
+have no layout and stay empty cells. A hardened block's vias are kept by
+moving its instances themselves, and the merge stops if a duplicate cell
+differs from its original (run r07, where the slices lost their VIA12 and
+VIA23 cells).
+
+The slice's views for the top are written from its final database. The LEF
+(``abstract.tcl``) covers the occupied layers whole. The Liberty at each of
+SS, TT and FF (``timing_model.tcl``, one session a corner) is written from
+the extracted layout with propagated clocks, so it carries the tree's
+insertion delay, and with ``writing_timing_view`` set, which leaves the port
+drivers out of the constraints so that a driver on the clock port does not
+count into every arc. The top's own views and the stand-alone constraints
+are written by ``make handoff``, described in *Integration notes*.
+
+Layer RC
+--------
+
+One set of per-layer values serves both levels. ``make fit-layer-rc``
+extracts each routed level (``build/LEVEL/final``) with OpenRCX and the
+platform's rules, setting the kit's via resistance first as sign-off does,
+and records each net's centerline length on every layer
+(``scripts/fit_layer_rc.tcl``). ``scripts/fit_layer_rc.py`` then fits
+resistance and capacitance per um of M1 to M7 by non-negative least squares
+over the nets of both levels together, and writes
+``flow/tech/layer_rc_fitted.tcl`` and the table ``build/rcfit/fit.txt``. A
+layer needs 50 nets with at least 1 um on it, or it keeps the platform's
+values.
+
+Run r08 fitted 14,991 slice nets and 31,964 top nets. No signal net runs on
+M1, which keeps the platform's values. The fit lowered resistance on M2 to M4
+(M2 from 0.0462 to 0.0297 kohm/um) and capacitance on M2 to M5, and raised
+capacitance on M6 and M7. Vias carry 47% of the extracted resistance. The
+set-up takes the fitted layer values and leaves the vias at the LEF's zero:
+with the fitted via resistance too, global-route slack read 4 ps (slice) and
+10 ps (top) more pessimistic than sign-off's, and the top failed the
+correlation limits, because the global routes already carry 10 to 13% more
+capacitance than the routed wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer RC of the estimate (run r08, same layouts)
+     - lc_slice mean / 95th (ps)
+     - lc_top mean / 95th (ps)
+   * - platform's
+     - 9.0 / 24.5
+     - 8.1 / 12.1
+   * - fitted M1 to M7, vias at zero (committed)
+     - 4.5 / 23.1
+     - 9.3 / 12.1
+   * - fitted M1 to M7 and vias
+     - 8.3 / 24.5
+     - 19.3 / 22.9
+
+The committed file feeds every later build, and a new fit reads layouts that
+the old one shaped. A re-fit is therefore done by hand, after a routed build
+whose layout changed materially:
+
+1. ``make route-lc_slice route-lc_top``, then ``make fit-layer-rc``.
+2. Read ``build/rcfit/fit.txt`` against the previous fit (nets per layer,
+   residuals) and commit ``flow/tech/layer_rc_fitted.tcl`` with its figures
+   in a run record.
+3. The new file changes the set-up's hash, so the next build redoes every
+   stage. Rebuild, sign off and run ``make correlation stage-margins``. Keep
+   the fit only if both pass.
+
+Stage margins and correlation
+-----------------------------
+
+Each layout step repairs to its own setup and hold margin and reports its
+slack against it. A margin covers what the later stages still take off the
+slack. After the clock tree that is the tree's wires and the repair buffers
+still to come, after global route the gap between global routes and
+extraction, and after detailed route the gap between our extraction and
+sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (settings key)
+     - setup (ps)
+     - hold (ps)
+     - report
+   * - placement
+     - 0
+     - 0
+     - ``timing_placed.rpt``, ideal clocks, estimated wires
+   * - clock tree (``clock_tree``)
+     - 30
+     - 15
+     - ``12_clock_repair.rpt``
+   * - global route (``global_route``)
+     - 20
+     - 10
+     - ``14_route_repair.rpt``
+   * - detailed route (``detail_route``)
+     - 10
+     - 6
+     - ``17_final.rpt``
+   * - ECO (``eco``)
+     - 10
+     - 6
+     - ``17_eco.rpt``
+
+The margins were set before the correlation run, from the bound on it (15 ps
+mean absolute difference, 35 ps at the 95th percentile). ``make correlation`` then measures it on the final run. The
+router times the ``14_route_repair`` database as the flow's own report does,
+the signed-off side times sign-off's final database with sign-off's
+parasitics at SS, and the script compares setup slack on the 1,000 worst
+``clk_core`` endpoints by signed-off slack. It fails over either bound, or if its signed-off side does
+not repeat sign-off's worst slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lc_slice (run r12)
+     - lc_top (run r12)
+   * - mean absolute difference
+     - 3.6 ps
+     - 4.0 ps
+   * - 95th percentile
+     - 8.1 ps
+     - 10.5 ps
+   * - mean difference, global route minus signed-off
+     - +0.6 ps
+     - -3.7 ps
+   * - setup at SS: clock repair, route repair, final, sign-off
+     - +46.0, +45.6, +43.7, +45.6 ps
+     - +33.8, +35.1, +33.7, +38.8 ps
+   * - hold at FF: clock repair, route repair, final, sign-off
+     - +15.0, +13.5, +12.4, +10.6 ps
+     - +16.0, +14.5, +14.5, +13.2 ps
+
+The global route's setup slack is within a few ps of sign-off's on the mean
+at both levels, and the global-route margin of 20 ps covers the 95th
+percentile of the difference in either direction with room to spare. The
+clock-tree margin adds 10 ps for the tree's wires and buffers. Hold lost at
+most 4.4 ps between the clock repair and sign-off, 2.9 ps between the route
+repair and sign-off and 1.8 ps between the final stage and sign-off, and flat
+timing read the same +10.6 ps at FF as the slice alone (run r12). Each hold
+margin (15, 10 and 6 ps) covers the loss from its stage with room left.
+
+``make stage-margins`` reads the closing report of each step but the ECO,
+which reports against its own margins, and the margins in the level's
+settings, and fails where a figure is under its margin or a report was made with a margin other than the settings' own. In run r09 the
+top's clock-repair hold at FF read 14.9 ps against 15, because the repair
+stopped at 15.0 ps by its own timing and legalization then took 0.1 ps.
+``12_clock_repair`` now times the legalized placement after each round of
+hold repair and repeats with the target 1 ps higher while it misses. In run
+r12 the top needed the second round (14.71 ps, then 16.00 ps), and every
+stage of both levels met its margins.
+
+Own checks
+----------
+
+``make signoff`` runs sign-off at each level and then three groups of our own
+checks: ``final-checks`` and ``timing-checks`` on the final layouts, and
+``check-floorplan`` on the floorplan (``4_taps``) and the placed layout
+(``10_detail_place``). Each check runs, and make fails at the end if any failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - what it judges
+   * - scan shift
+     - ``check-scan``
+     - Traces every chain of the stitched netlist (the top with the slice's
+       netlist in each slice) and simulates a shift of a known pattern at
+       100 MHz with every scan enable high. Each chain must run from its scan
+       input to its scan output through scan flops alone and give back the
+       pattern after its own length.
+   * - four-state reset
+     - ``check-reset``
+     - Each reset alone, from an unknown start, with the other resets
+       released and the clocks running, on the RTL and the synthesized
+       netlists. No control output may be unknown after it (``impN_valid``,
+       ``reg_ack``, ``reg_err``, ``nbr_out``). Data outputs are not judged.
+   * - SLVT share
+     - ``check-vt-share``
+     - SLVT cells over all logic cells of the placed or final DEF, taps, fill
+       and decaps left out, against the 28% cap.
+   * - floorplan and channels
+     - ``check-floorplan``
+     - The placed level and its settings against the specification's
+       floorplan: slice utilization 0.54, SRAM count, orientation, pin gap and
+       region height, the 2x2 array, channels of at most 12 um, top aspect
+       ratio at most 1.15, mesh pitch at most 20 um, every pin on its edge,
+       each bus bit at the same height on both edges, every flop on a chain of one clock,
+       and no signal wire above the level's top layer. CI runs it too.
+   * - flat timing
+     - ``flat-timing``
+     - The top timed with the slices' netlists and parasitics in place of
+       their views, at SS and FF, from sign-off's netlists and SPEF. Setup
+       and hold must be met, and at most 10 drivers with loads may lack
+       parasitics. Parasitics older than the layout are refused.
+   * - clock arrivals
+     - ``clock-arrivals``
+     - Late arrival at every register and SRAM clock pin, of the slice alone
+       and of the top with its slices in place, at SS and FF. It reports the
+       spread and fails on any clock pin with no arrival.
+   * - drop spread
+     - ``ir-spread``
+     - The top's static drop with each slice's supply pins cut into 2.88 um
+       pieces, so that its current is drawn along them as its cells draw it,
+       with sign-off's power table and the bump feed points. Each rail is
+       held to the top's 1.7% of 0.7 V. ``ir-split`` apportions the drop
+       among pins, vias, straps and mesh.
+   * - correlation
+     - ``correlation``
+     - As above.
+   * - stage margins
+     - ``stage-margins``
+     - As above.
+
+Every check has a bad case that it must fail with a named message
+(``make test-checks test-timing test-rcfit`` and
+``tests/test_check_floorplan.py``), and CI runs them.
+
+Run times
+---------
+
+The figures below are from the closing run (run r12), on 8 router threads,
+read from the times at which each stage's log was last written. The first
+stage's start is not recorded. The layout of both levels takes under two
+minutes; the whole ``make signoff`` took 21 minutes, almost all of it in the
+two sign-off runs (3 min 37 s for the slice, 7 min 55 s for the top) and the
+own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - lc_slice (s)
+     - lc_top (s)
+   * - ``2_pins``
+     - 0.3
+     - 0.9
+   * - ``3_macros``
+     - 0.1
+     - 0.1
+   * - ``4_taps``
+     - 0.1
+     - 0.1
+   * - ``5_power``
+     - 0.2
+     - 0.3
+   * - ``6_scan``
+     - 0.1
+     - 0.2
+   * - ``7_global_place``
+     - 2.0
+     - 3.8
+   * - ``8_scan_stitch``
+     - 0.1
+     - 0.2
+   * - ``9_repair``
+     - 1.5
+     - 2.4
+   * - ``10_detail_place``
+     - 0.5
+     - 0.7
+   * - ``11_clock_tree``
+     - 1.6
+     - 2.7
+   * - ``12_clock_repair``
+     - 3.1
+     - 9.4
+   * - ``13_global_route``
+     - 1.4
+     - 2.2
+   * - ``14_route_repair``
+     - 2.4
+     - 3.9
+   * - ``15_detail_route``
+     - 2.4
+     - 6.0
+   * - ``16_fill``
+     - 1.3
+     - 2.7
+   * - ``17_eco``
+     - 1.1
+     - 1.8
+   * - final
+     - 1.2
+     - 2.8
+   * - GDS merge
+     - 2.3
+     - 16.5
+
+The ECO stage's own sign-off took 3 min 29 s (run r10).

@@ -8,72 +8,64 @@ sample, eight cycles after it arrives. The top (`lc_top`) holds the target
 covariances, a covariance estimator, a Cholesky refit engine, the host
 register port and two register stages of a neighbour's 528-bit bus.
 
-![lc_top after routing](doc/images/lc_top_routed.png)
+![lc_top placed, labelled](doc/images/lc_top_labelled.png)
 
-The routed top (run r09): four slices in a 2x2 array, the two target SRAMs
-at the west edge of the logic column, the bus stages at the east sides of the
-column and the die, over the north row of slices.
+The placed top: four slices in a 2x2 array with 12 um channels between
+them, the two target SRAMs at the west edge of the logic column, and the
+bus's two register stages, the west one beside the north-west slice and the
+east one in the strip at the die's east edge. `doc/images/` also holds
+pictures of both levels after routing.
 
 ## Status
 
-The slice is **signed off** (SIGNOFF PASS). The top is **not signed off**:
-its sign-off ends SIGNOFF OPEN on one item, the static drop, which stands in
-`signoff/pending` with a reason that starts with 'tool:'. Sign-off draws each
-hardened slice's current at the middle of its supply pins and reads 2.84%
-against the top's share of 1.5%; our own check `make ir-spread`, which draws
-the slices' current along their pins as their cells do, stands in and reads
-1.21% (run r09). Every other check of both levels passes, as do our own
-checks but one stage margin (below). The RTL is frozen at commit 65223b1.
+Both levels are **signed off**: `make signoff` on a clean clone of commit
+da175f1 with an empty build folder ended SIGNOFF PASS for `lc_slice` and for
+`lc_top` with the locked limits, every own check passed, and
+`signoff/pending` is empty (run r12, 21 minutes on 8 router threads). The
+RTL is frozen at commit 65223b1. The figures below come from that run;
+later commits change documents and the hand-off target only. Figures that
+rest on the SRAMs' typical-only views are estimates.
 
-The figures come from the layouts built at commit b9c81a3 (runs r07 and r09,
-records in `runs/`). `make signoff` on a clean clone of commit ab00ca3
-rebuilt them in 23 minutes on 8 threads: SIGNOFF PASS for the slice, SIGNOFF
-OPEN (ir) for the top with every recorded figure within 2%, and every own
-check passing but the listed stage margin, so make ended with a failure.
-Figures that rest on the SRAMs' typical-only views or on the slices' own
-runs are estimates.
-
-| target | limit | lc_slice | lc_top | source |
+| target | limit | lc_slice | lc_top | run |
 |---|---|---|---|---|
-| core clock, setup at SS, func | 941.176 ps, slack >= 0 | +59.7 ps | +51.6 ps | sign-off, extracted, 5% derates |
-| hold at FF, func | slack >= 0 | +11.4 ps | +11.8 ps | sign-off |
-| flat timing across both levels | slack >= 0 | | setup +51.9 ps (SS), hold +11.4 ps (FF) | own check |
-| clk_core spread, top and slices flat | | 10.0 ps (SS) | 23.3 ps (SS), 18.7 ps (FF) | own check |
-| throughput | 1000 samples per 1000 cycles | 1000 | 1000 | testbench workload |
-| latency, link sum to impaired sample | at most 8 cycles | 8 | 8 | testbench workload |
-| die area to hold | | 67.392 x 83.700 um | 203.904 x 198.720 um | 54% utilization at the floorplan; aspect 1.026 |
-| channels between slices | at most 12 um | | 11.66 and 11.34 um | floorplan check |
-| static IR drop (estimate) | 0.5% and 1.5% | 0.16% | 2.84% by sign-off (open, tool); 1.21% by `make ir-spread` | bump feed points, slices at 20.0 mW each |
-| routing layers | M1-M5, M1-M7 and M8-M9 supply | M2-M5 | M2-M7, supply to M9 | sign-off |
-| DRC and LVS | no error beyond a stock block's | pass | pass | sign-off (DRC on sampled windows) |
-| SLVT share of cells | at most 28% | 6.6% | 5.2% | own check, final layouts |
-| line and branch coverage | at least 90% | 99.1% and 98.5% | 99.6% and 99.2% | sign-off |
-| global-route against signed-off slack | mean 15 ps, 95th percentile 35 ps | 4.2 and 15.6 ps | 8.9 and 15.8 ps | own check, 1,000 worst clk_core endpoints |
-| power on the workload (estimate) | | 20.0 mW | 111.5 mW, slices included | sign-off |
-| cells at first synthesis | about 26,000 and 13,000 | 12,169 | 20,159 | run r01 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (ir, tool) | `signoff run`, runs r07 and r09 |
+| core clock, setup at SS, func | 941.176 ps, slack >= 0 | +45.6 ps | +38.8 ps | r12, sign-off, extracted, 5% derates |
+| hold at FF, func | slack >= 0 | +10.6 ps | +13.2 ps | r12, sign-off |
+| scan shift at 100 MHz, setup at SS | slack >= 0 | +4,417 ps | +710 ps | r12, sign-off |
+| flat timing across both levels | slack >= 0 | | setup +38.8 ps (SS), hold +10.6 ps (FF) | r12, own check |
+| throughput | 1000 samples per 1000 cycles | 1000 | 1000 | r12, testbench workload |
+| latency, link sum to impaired sample | at most 8 cycles | 8 | 8 | r12, testbench workload |
+| cells, synthesized | planned 12,200 and 20,200 (first estimated 26,000 and 13,000) | 12,194 | 20,128 of its own; 68,904 in all | r12, sign-off size |
+| cells, placed | about 117,000 in all (first estimate) | 13,399 | 32,880 of its own; 86,476 in all | r12 |
+| SRAMs | 14 | 3 (256x32) | 2 (256x128); 14 in all | r12 |
+| die area | 5,641 and 40,520 um2 | 5,640.7 um2 (67.392 x 83.700 um) | 40,519.8 um2 (203.904 x 198.720 um) | r12, sign-off goals |
+| floorplan | near-square, 2x2, 54% at start, channels at most 12 um | 53.7% at the floorplan | aspect 1.026; channels 11.66 and 11.34 um | r12, floorplan check |
+| routing layers | M1-M5; M1-M7 with M8-M9 for power | M2-M5 | M2-M7, supply to M9 | r12, sign-off |
+| static IR drop (estimate) | 2% per rail, shared 0.3% and 1.7% | 0.136% | 1.261% VDD, 1.152% VSS by sign-off; 0.594% and 0.666% by `make ir-spread` | r12 (grid of run r11) |
+| SLVT share of placed cells | at most 28% | 4.1% | 4.8% | r12, own check |
+| DRC and LVS | no error beyond a stock block's | pass | pass | r12, sign-off (DRC on sampled windows, see below) |
+| global route against signed-off slack | mean 15 ps, 95th percentile 35 ps | 3.6 and 8.1 ps | 4.0 and 10.5 ps | r12, own check, 1,000 worst clk_core endpoints |
+| stage margins | each stage's written margin | all met | all met | r12, own check |
+| line and branch coverage | at least 90% | 99.1% and 98.5% | 99.6% and 99.2% | r12, sign-off |
+| mutants caught, all and control | 85% and 70% | 93.3% and 85% | 100% and 95% | r12, sign-off |
+| power on the workload at TT (estimate) | | 20.0 mW | 111.4 mW, slices included | r12, sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | r12 |
 
-Closed: the trial netlist, clock trees, routing, GDS and the slice's LEF and
-Liberty (written one corner per session), sign-off of both levels in `func`
-and `shift` at SS and FF with the top's drop open, the layer RC fitted to
-extraction (run r08), the correlation checks, coverage in CI and the RTL
-freeze.
+Closed: both levels signed off from a clean build with the flow as
+delivered; the top's drop under sign-off's model of a hardened slice, met by
+pairing the M6 and M8 straps on the slice rows' pin middles and doubling the
+M7 and M9 straps (run r11, from 2.84% to 1.26%); the stage margins at every
+stage of both levels; the scripted ECO stage, shown repairing a slice that
+misses hold and signed off against its frozen start (run r10); the layer RC
+fitted to extraction (run r08); coverage and mutants in CI.
 
 Open and known weaknesses:
 
-- The top's static drop, as above: the sign-off figure is open with a
-  'tool:' reason and the own check stands in.
-- Our stage-margin check misses one figure: after the top's clock-tree
-  repair, hold at FF reads 14.9 ps against that stage's 15 ps. Every later
-  stage keeps its margin.
-- `signoff/pending` also keeps the locked size row: the locked planned sizes
-  are twice the requirements' estimates, so the size check is looser than
-  the specification asks. The locked `clk_core` period, 0.941177 ns, is also
-  0.5 fs longer than 1/1.0625 GHz.
-- DRC runs on a sample of windows at each level (36 of 63 and 84 of 420);
-  other draws are taken with `--seed`, and three draws of the slice passed.
+- DRC runs on a sample of 10 um windows at each level (36 of the slice's 63,
+  84 of the top's 420); four further draws with `--seed` at each level are
+  listed in run r12. Windows that no draw took are not checked.
 - The SRAMs have typical-only timing views and no layout, so SRAM paths,
-  SRAM power and the drop are estimates.
+  SRAM power and the drop are estimates, and their layout must come from
+  elsewhere before a chip-level DRC or LVS.
 - Mutants that survive, each in logic that no port of `lc_top` shows: the
   tap data held while `tap_valid` is low (slice mutants 10, 91 and 93; the
   estimator samples the tap only when it is valid), a Booth sign bit of the
@@ -82,13 +74,19 @@ Open and known weaknesses:
   (mutant 95; with that bit inverted at every count, the count after k frames
   differs from k only in bit 6 and only for odd k, so the frames whose low
   bits are zero, the tapped ones, stay the same at every decimation), and the
-  estimator's `!abort` on `difference_valid` (top mutant 91; an aborted
-  compare leaves the COMPARE state, and the pass flag is set afresh at the
-  next compare start).
+  estimator's `!abort` on `difference_valid` (top control mutant 91; an
+  aborted compare leaves the COMPARE state, and the pass flag is set afresh
+  at the next compare start).
 - The four-state reset check shows `imp*_valid`, `reg_ack`, `reg_err` and
   `nbr_out` known after each reset; the data outputs are not checked.
-- Fast-corner hold is thin at both levels: +11.4 ps in the slice alone,
-  +11.8 ps at the top and +11.4 ps in flat timing.
+- Fast-corner hold is thin: +10.6 ps in the slice alone and in flat timing,
+  +13.2 ps at the top.
+- The bus budgets of two abutted blocks (450 ps outside delay each way) are
+  not a split of one period: the chip must time the abutted `nbr_out` to
+  `nbr_in` path with both blocks' views (see the integration notes).
+- Scan covers shift only: no capture mode and no test patterns.
+- A gate-level run that loads chosen wrong SRAM contents after reset is not
+  run (design review, R6).
 
 ## Layout of the repository
 
