@@ -577,15 +577,19 @@ the placer cannot scatter it through the channels. Narrow north and south
 strips hold the port buffers of the link sums and impaired samples. The bus
 pins stand in bit order at the same heights on the west and east edges, two
 M6 tracks apart, skipping the positions that face an M6 power strap, and span
-106.2 to 184.3 um. The top's aspect ratio is at most 1.15.
+106.2 to 186.2 um. The bus stages' placement fences stay 78 um tall. The top's aspect ratio is at most 1.15.
 
 Power comes on M1 and M2 rails and M5 straps in the slice. The top has rails
-and M5 straps in its own rows, and a mesh of M8 and M9 straps 1.6 um wide over
-the whole die, one strap of each supply every 10 um, under which M6 and M7
-straps of 0.544 um at the same pitch carry the current down to the M5 straps
-and to the slices' M5 supply pins. The via stacks land on a strap of each
-layer, since the deck allows no M6 shape over 0.64 um tall and asks for V7
-enclosure that a bare pad lacks. The 2% static drop is shared as
+and M5 straps in its own rows, and a grid of M6 to M9 straps over the whole
+die. Sign-off draws a hardened slice's current at the middle of each of its
+M5 supply pins, so the horizontal layers come in VDD and VSS pairs centred
+on each slice row's pin middles: M6 straps of 0.544 um, 0.4 um apart, and
+M8 straps of 1.6 um, 1.04 um apart, both at a pair pitch of 9.504 um (a tenth
+of the 95.04 um between the rows' middles). The vertical M7 straps of
+0.544 um stand every 5 um of each net, and the M9 straps of 1.4 um every
+5 um of each net. The via stacks land on a strap of each layer, since the
+deck allows no M6 shape over 0.64 um tall and asks for V7 enclosure that a
+bare pad lacks. The 2% static drop is shared as
 0.3% in the slice and 1.7% in the top (first planned as 0.5% and 1.5%, and
 split again once the slice measured 0.16%), with SRAM power of 1.5 mW per
 256x32 and 4 mW per 256x128. The top is fed at points on its M9 straps under

@@ -172,20 +172,27 @@ and 84 of the top's 420. Four further draws were run at this commit with
      - pass (84 of 420 windows)
    * - 11
      - pass
-     - see below
+     - pass
    * - 12
      - pass
-     - see below
+     - pass
    * - 13
      - pass
-     - see below
+     - pass
    * - 14
      - pass
-     - see below
+     - pass
 
-Each draw of the slice ran on 36 of its 63 windows. Sign-off's report
-gives the count of windows but does not name them, so their union is not
-known from the reports; five draws of 36 cover at most all 63.
+Each draw ran on 36 of the slice's 63 windows and on 84 of the top's 420,
+with the seeds given to ``--seed``::
+
+    signoff run signoff/lc_top.toml --only drc --seed 11 --out build/signoff/drc-seed11-lc_top
+    PASS  drc          3 of 3 items passed, 1300 s
+
+Sign-off's report gives the count of windows but does not name them, so
+the union of the five draws is not known from the reports. Five draws of 84
+can cover at most 420 of the top's windows, all of them only if no two
+draws shared one, so some windows of each level may be unchecked.
 
 Not checked
 -----------
