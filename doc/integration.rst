@@ -100,33 +100,35 @@ fading engine's, the formatter's and the host's). Inside the block the
 clock tree reaches the slices' registers together with the top's own, and
 the remaining spread is given with the release figures below.
 
-Insertion delay of ``clk_core`` from its pin to the registers, as the
-Liberty gives it (clock-tree path arcs, earliest to latest, at 40 ps input
-transition, ps):
+Insertion delay from each clock pin to the registers. The slice's figures
+are its Liberty's clock-tree path arcs, earliest to latest at 40 ps input
+transition; the top's are sign-off's mean clock arrival at the registers of
+each clock, with the slices' registers included for ``clk_core`` (ps, run
+r12):
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - view and clock
      - SS
      - TT
      - FF
-   * - ``lc_slice``, ``clk_core`` (release run)
+   * - ``lc_slice``, ``clk_core``
      - 132.9 to 150.2
      - 99.5 to 114.7
      - 80.1 to 94.4
-   * - ``lc_top``, ``clk_core`` (release run)
-     - 
-     - 
-     - 
-   * - ``lc_top``, ``clk_bus`` (release run)
-     - 
-     - 
-     - 
-   * - ``lc_top``, ``clk_reg`` (release run)
-     - 
-     - 
-     - 
+   * - ``lc_top``, ``clk_core``
+     - 257.0
+     - 195.0
+     - 159.7
+   * - ``lc_top``, ``clk_bus``
+     - 170.4
+     - 132.4
+     - 111.5
+   * - ``lc_top``, ``clk_reg``
+     - 67.8
+     - 50.3
+     - 40.2
 
 The neighbour bus needs care at the chip level. Each block meets 450 ps of
 outside delay on ``nbr_in`` and on ``nbr_out``, but the two budgets of an
@@ -406,6 +408,9 @@ covered them.
 
 Figures of the release run
 --------------------------
+
+The release run (run r13) gave the same figures as the closing run (run
+r12), whose layouts it repeats byte for byte.
 
 .. list-table::
    :header-rows: 1

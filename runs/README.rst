@@ -225,3 +225,12 @@ each run that decided something.
      - 0
      - 0
      - 32,880 placed cells, 77.3%
+   * - :doc:`r13_release_1_0`
+     - 7694413, clean clone
+     - both
+     - sign-off with --release, SIGNOFF PASS; hand-off built, slice views fail their check
+     - as r12
+     - as r12
+     - 0
+     - 0
+     - as r12

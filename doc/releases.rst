@@ -1,0 +1,128 @@
+Releases
+========
+
+1.0
+---
+
+Release 1.0 hands Levanter-LC to chip integration, and its flow to the flow
+group as the ASAP7 baseline. The release run (run r13) rebuilt both levels
+from a clean clone of commit 7694413 with an empty build folder,
+signed them off, built and checked the hand-off views, and ran sign-off with
+``--release`` at each level::
+
+    make signoff PNR_THREADS=8
+    make handoff
+    make check-handoff
+    signoff run signoff/lc_slice.toml --release --out build/signoff/release-lc_slice
+    signoff run signoff/lc_top.toml --release --out build/signoff/release-lc_top
+
+Both levels ended SIGNOFF PASS in ``make signoff``, whose own checks all
+passed, and again with ``--release``, with ``signoff/pending`` empty. The
+layouts and figures equal those of the closing run at commit da175f1 (run
+r12), whose DEFs and netlists are byte for byte the same. ``make handoff``
+built every view, and ``make check-handoff`` passed every check but the
+slice's timing views (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lc_slice
+     - lc_top
+   * - setup slack, func, SS
+     - +45.6 ps
+     - +38.8 ps
+   * - hold slack, func, FF
+     - +10.6 ps
+     - +13.2 ps
+   * - static drop, VDD / VSS (estimate)
+     - 0.136% / 0.131%
+     - 1.261% / 1.152%
+   * - power on the workload, TT (estimate)
+     - 20.0 mW
+     - 111.4 mW, slices included
+   * - placed cells
+     - 13,399
+     - 32,880 (86,476 with four slices)
+   * - correlation, mean and 95th percentile
+     - 3.6 and 8.1 ps
+     - 4.0 and 10.5 ps
+
+What the block is signed off to
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels are signed off by the sign-off command with the locked limits
+of the specification as they stand since RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - lc_slice
+     - lc_top
+   * - ``clk_core`` period, setup at SS and hold at SS and FF, 5% derates
+     - 0.941176 ns
+     - 0.941176 ns (``clk_bus`` 1 ns, ``clk_reg`` 10 ns)
+   * - modes
+     - ``func``, ``shift``
+     - ``func``, ``shift``
+   * - static drop, share of the 2% per rail
+     - 0.3%
+     - 1.7%
+   * - cells, ceiling at twice the planned size
+     - 24,400
+     - 40,400
+   * - die area, frozen outline
+     - 5,641 um2
+     - 40,520 um2
+   * - SLVT share, coverage, mutants
+     - 28%, 90%, 85% / 70%
+     - 28%, 90%, 85% / 70%
+
+Open or estimated
+~~~~~~~~~~~~~~~~~
+
+- DRC is judged on a draw of 10 um windows at each level; four more draws
+  per level passed (run r12). Windows that no draw took are not checked.
+- The SRAMs have typical-only timing views and no layout, so SRAM paths,
+  power and the static drop are estimates, and the GDS holds the SRAMs as
+  empty cells.
+- The slice's timing views are written from the router's extraction, which
+  gives the cuts no resistance. Against a timing of the final netlist with
+  sign-off's parasitics they are optimistic at the slice's ports by up to
+  9.1, 10.5 and 11.9 ps at SS, TT and FF (worst at ``scan_en``), so
+  ``make check-handoff`` fails on the slice's Liberty. The top's sign-off
+  reads these views; flat timing of both netlists with sign-off's
+  parasitics passes with +38.8 ps of setup at SS and +10.6 ps of hold at FF
+  (run r12). Views written from an extraction that gives the cuts their
+  resistance passed the check, but the top then missed its clock-tree
+  stage's setup margin on ``scan_en`` into the slices (+10.0 ps against
+  30), so that change is not in this release.
+- The baseline's layer-RC extraction and fit report are those of run r08,
+  kept outside the repository; ``make fit-layer-rc`` makes them again from
+  routed layouts, but a fit of this release's layouts gives other values
+  than the committed ones.
+- Surviving mutants, the four-state reset of data outputs, scan capture and
+  thin fast-corner hold, as the README lists.
+
+Hand-off contents
+~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - ``lc_top/``, ``lc_slice/``
+     - GDS (the top's with the slices and fill merged), LEF abstract,
+       Liberty at SS, TT and FF, final netlist, SPEF at SS, TT and FF,
+       stand-alone SDC for ``func`` and ``shift``, pin order
+   * - ``baseline/``
+     - technology set-up and its cell lists and SLVT cap, the fitted layer
+       RC with its extraction and fit report, each level's stage margins
+       with the closing run's correlation, and the constraints
+   * - ``MANIFEST.tsv``
+     - every file with its size, SHA-256, the make target and the commit
+       that built it

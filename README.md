@@ -18,17 +18,21 @@ pictures of both levels after routing.
 
 ## Status
 
-Both levels are **signed off**: `make signoff` on a clean clone of commit
-da175f1 with an empty build folder ended SIGNOFF PASS for `lc_slice` and for
-`lc_top` with the locked limits, every own check passed, and
-`signoff/pending` is empty (run r12, 21 minutes on 8 router threads). The
-RTL is frozen at commit 65223b1. The figures below come from that run;
-later commits change documents and the hand-off target only. Figures that
-rest on the SRAMs' typical-only views are estimates.
+Release 1.0. Both levels are **signed off**: the release run (run r13) on a
+clean clone of commit 7694413 with an empty build folder ended SIGNOFF PASS
+for `lc_slice` and `lc_top` with the locked limits, in `make signoff` and
+with `--release`, every own check passed, and `signoff/pending` is empty.
+Its layouts and figures are those of the closing run at commit da175f1 (run
+r12, 21 minutes on 8 router threads), whose DEFs and netlists they equal
+byte for byte. `make handoff` builds every view; its checks pass but for
+the slice's timing views, which are optimistic at the slice's ports by up
+to 12 ps (below and in `doc/releases.rst`). The RTL is frozen at commit
+65223b1. Later commits change documents only. Figures that rest on the
+SRAMs' typical-only views are estimates.
 
 | target | limit | lc_slice | lc_top | run |
 |---|---|---|---|---|
-| core clock, setup at SS, func | 941.176 ps, slack >= 0 | +45.6 ps | +38.8 ps | r12, sign-off, extracted, 5% derates |
+| core clock, setup at SS, func | 941.176 ps, slack >= 0 | +45.6 ps | +38.8 ps | r12, r13, sign-off, extracted, 5% derates |
 | hold at FF, func | slack >= 0 | +10.6 ps | +13.2 ps | r12, sign-off |
 | scan shift at 100 MHz, setup at SS | slack >= 0 | +4,417 ps | +710 ps | r12, sign-off |
 | flat timing across both levels | slack >= 0 | | setup +38.8 ps (SS), hold +10.6 ps (FF) | r12, own check |
@@ -48,7 +52,7 @@ rest on the SRAMs' typical-only views are estimates.
 | line and branch coverage | at least 90% | 99.1% and 98.5% | 99.6% and 99.2% | r12, sign-off |
 | mutants caught, all and control | 85% and 70% | 93.3% and 85% | 100% and 95% | r12, sign-off |
 | power on the workload at TT (estimate) | | 20.0 mW | 111.4 mW, slices included | r12, sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | r12 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | r12; r13 with `--release` |
 
 Closed: both levels signed off from a clean build with the flow as
 delivered; the top's drop under sign-off's model of a hardened slice, met by
@@ -59,6 +63,17 @@ misses hold and signed off against its frozen start (run r10); the layer RC
 fitted to extraction (run r08); coverage and mutants in CI.
 
 Open and known weaknesses:
+
+- The slice's timing views are written from the router's extraction, which
+  gives the cuts no resistance, and are optimistic at its ports by up to
+  9.1, 10.5 and 11.9 ps at SS, TT and FF against the final netlist with
+  sign-off's parasitics, so `make check-handoff` fails on them (run r13).
+  The top's sign-off reads these views; flat timing with sign-off's
+  parasitics passes at +38.8 ps setup and +10.6 ps hold. Views written with
+  the cuts' resistance passed the check but cost the top's clock-tree stage
+  its setup margin on `scan_en` into the slices (+10.0 ps against 30).
+- The hand-off's layer-RC extraction and fit report come from run r08's
+  build, kept outside the repository.
 
 - DRC runs on a sample of 10 um windows at each level (36 of the slice's 63,
   84 of the top's 420); four further draws with `--seed` at each level are
@@ -119,7 +134,7 @@ The test command, which CI runs on every landing, is
 It runs the model tests, the unit benches of the generator and the refit
 core, the sign-off command's lock, design, bench, coverage and mutant checks
 at both levels, the scan shift and four-state reset checks and their bad
-cases, the bad cases of the timing and layer RC checks, both levels through
+cases, the bad cases of the timing, layer RC and hand-off checks, both levels through
 placement, the equivalence of the placed slice with its RTL, the early
 sign-off of both placed levels and the floorplan check.
 
@@ -132,4 +147,15 @@ SLVT share, floorplan, flat timing, clock arrivals, the top's spread drop,
 slack correlation and stage margins. It fails at the end if any step failed. `make images`
 redraws the pictures, and `make fit-layer-rc` fits the layer RC again from
 the routed layouts. `build/` may be a link to a cache folder; every result in
-it is rebuilt from committed files.
+it is rebuilt from committed files, but for the layer-RC fit's extraction
+that `make handoff` copies (`HANDOFF_RCFIT`, run r08).
+
+    make handoff
+    make check-handoff
+
+build the hand-off views of both levels, the flow's baseline and a manifest
+in `build/handoff` after `make signoff`, and hold each view to what sign-off
+judged (`doc/integration.rst` lists them, `doc/flow.rst` describes the
+flow). `make eco-demo` shows the ECO stage on a slice built without hold
+repair (run r10), and `make ir-split` splits the top's drop into its parts
+(run r11).
