@@ -450,9 +450,16 @@ Not signed off or only estimated
 --------------------------------
 
 - Everything that rests on the SRAMs' typical-only views, as above.
+- The slice's Liberty is optimistic at its ports by up to 9.1, 10.5 and
+  11.9 ps at SS, TT and FF (worst at ``scan_en`` and the factor write port),
+  since it is written from an extraction without via resistance (run r13).
+  Paths of the top into and out of the slices read that much better in the
+  top's sign-off than in flat timing, which passes. A chip that times the
+  top from its own Liberty is not affected: that view passes its check.
 - Power and current come from one workload of the testbench at TT.
 - DRC runs on a sample of windows at each level (36 of 63 in the slice, 84 of
-  420 in the top), with four further draws at each level in the release run.
+  420 in the top), with four further draws at each level in the closing run
+  (run r12), whose layouts the release run repeats.
 - Hold at FF is thin at both levels (the release figures above).
 - The four-state reset check covers the control outputs only.
 - Scan covers shift only, with no capture mode and no patterns.
