@@ -62,10 +62,16 @@ set_input_delay {*}$core_clock -max $slice_input $config_ports
 set_input_delay {*}$core_clock -min 0 $config_ports
 
 # Scan
-# Scan enable and scan inputs take the share of any other slice input, so the
-# top keeps 10% of the period to reach the four slices from its 50% port.
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core_clock -max $slice_input $scan_inputs
-set_input_delay {*}$core_clock -min 0 $scan_inputs
+# The scan inputs take the share of any other slice input. The scan enable
+# crosses the die from the top's north edge to all four slices, up to 200 um,
+# so it arrives at 70% of the period and leaves the top 20% from its 50%
+# port, as a link sum has. Its distribution is never shorter than 2% of the
+# period (the top's hold check against this view holds it there), and we
+# give the slice that as its earliest arrival, so that the slice does not
+# pad its scan enable tree for a hold time that the top already gives.
+set_input_delay {*}$core_clock -max $slice_input [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -max [expr {0.7 * $core_period}] [get_ports scan_en]
+set_input_delay {*}$core_clock -min [expr {0.02 * $core_period}] [get_ports scan_en]
 set_output_delay {*}$core_clock -max $slice_output [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]

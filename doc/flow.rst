@@ -135,7 +135,8 @@ tool version and options.
      - ``build/LEVEL/final/LEVEL.gds``
    * - views
      - ``abstract.tcl``, ``timing_model.tcl``
-     - the slice's LEF and Liberty in ``build/lc_slice/pnr/views``
+     - the slice's LEF, sign-off's extraction of it, and its Liberty, in
+       ``build/lc_slice/pnr/views``
 
 Placement is timed with ideal clocks at SS (``load_timing.tcl``), and the
 placed figures go to ``reports/timing_placed.rpt``. From the clock tree on,
@@ -486,12 +487,22 @@ VIA23 cells).
 
 The slice's views for the top are written from its final database. The LEF
 (``abstract.tcl``) covers the occupied layers whole. The Liberty at each of
-SS, TT and FF (``timing_model.tcl``, one session a corner) is written from
-the extracted layout with propagated clocks, so it carries the tree's
-insertion delay, and with ``writing_timing_view`` set, which leaves the port
-drivers out of the constraints so that a driver on the clock port does not
-count into every arc. The top's own views and the stand-alone constraints
-are written by ``make handoff``, described in *Integration notes*.
+SS, TT and FF (``timing_model.tcl``) is timed with sign-off's own extraction
+of the routed slice, which ``signoff run --only parasitics`` writes to
+``build/lc_slice/pnr/views/signoff`` in about 30 s. Clocks are propagated,
+so the view carries the tree's insertion delay, and ``writing_timing_view``
+is set, which leaves the port drivers out of the constraints so that a
+driver on the clock port does not count into every arc. Each corner is
+written in a session of its own, because with several corners loaded the
+fast view takes the slow corner's delays.
+
+Views timed from the router's own extraction were optimistic at the slice's
+ports by up to 12 ps (run r13). That extraction gives the cuts no resistance,
+and with the platform's via resistance set it still read 15 to 20% more
+capacitance per net than sign-off's, which made the views' earliest
+clock-to-output up to 4.4 ps too late at SS (run r14). The top's own views
+and the stand-alone constraints are written by ``make handoff``, described
+in *Integration notes*.
 
 Layer RC
 --------
@@ -532,6 +543,11 @@ capacitance than the routed wires.
    * - fitted M1 to M7 and vias
      - 8.3 / 24.5
      - 19.3 / 22.9
+
+``make handoff`` extracts the signed-off layouts in the same way and runs
+the fit with ``--committed``, which gives in ``build/handoff/baseline`` the
+error of the values in use against that extraction, layer by layer, beside
+the values that a new fit of it would give.
 
 The committed file feeds every later build, and a new fit reads layouts that
 the old one shaped. A re-fit is therefore done by hand, after a routed build

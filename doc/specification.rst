@@ -614,6 +614,15 @@ the slice pin. The top's share of a link sum is then 20% of the period (188
 ps) and of an impaired sample also 20%, enough for a port buffer, a channel
 repeater and one slice's length of M7.
 
+The scan enable is the exception. It crosses the die from the top's north
+edge to all four slices, up to 200 um from the port, so the slice takes it at
+70% of the period and the top keeps 20%, as for a link sum. Every other
+slice input may arrive from 0, but the scan enable arrives no earlier than 2%
+of the period (19 ps). The top's shortest path to the slices at FF is always
+longer than that, and the top's hold check against the slice's view holds it
+there. Without that floor the slice pads its scan enable tree for a hold time
+that the top's distribution already gives.
+
 Size
 ----
 

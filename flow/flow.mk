@@ -54,6 +54,7 @@ LEVEL=$(LEVEL) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_TCL=$(TECH
 CORNER=$(CORNER) NETLIST=$(NETLIST_$(LEVEL)) SDC_FILE=$(STAGE_SDC) SLICE_VIEWS=$(SLICE_VIEWS) \
 STAGE_SCRIPT=$(STAGE_SCRIPT) STAGE_IN=$(STAGE_IN) STAGE_OUT=$(STAGE_OUT) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 STAGE_NAME=$(STAGE_NAME) REPORT_DIR=$(BUILD)/$(LEVEL)/pnr/reports TARGET=$@ \
+VIEW_SPEF=$(SLICE_PARASITICS)/parasitics/$(CORNER).spef \
 $(PNR) $(FLOW_DIR)/stage.tcl < /dev/null > $(BUILD)/$(LEVEL)/pnr/logs/$(STAGE_NAME).log 2>&1 \
 || { tail -n 30 $(BUILD)/$(LEVEL)/pnr/logs/$(STAGE_NAME).log; exit 1; }; \
 echo $$digest > $(basename $@).sha256
@@ -107,6 +108,22 @@ previous_10_detail_place := 9_repair
 $(eval $(call level_rules,lc_slice))
 $(eval $(call level_rules,lc_top))
 
+# Sign-off's extraction of the routed slice, for its timing views. The run
+# reads the layout that the slice's configuration names under build/.
+SLICE_PARASITICS := $(SLICE_VIEWS)/signoff
+SLICE_PARASITICS_INPUTS := $(BUILD)/lc_slice/final/lc_slice.def $(BUILD)/lc_slice/final/lc_slice.gds \
+	signoff/lc_slice.toml signoff/lc_slice.limits.toml
+$(SLICE_PARASITICS)/parasitics/SS.spef: $(SLICE_PARASITICS_INPUTS) FORCE
+	@digest=$$({ cat $(filter-out FORCE,$^); signoff --version; } | sha256sum | cut -c1-64); \
+	if [ -f $@ ] && [ "$$digest" = "$$(cat $(SLICE_VIEWS)/parasitics.sha256 2>/dev/null)" ]; then exit 0; fi; \
+	rm -f $(SLICE_VIEWS)/parasitics.sha256; echo "lc_slice: sign-off parasitics"; \
+	signoff run signoff/lc_slice.toml --only parasitics --out $(SLICE_PARASITICS) \
+		> $(SLICE_VIEWS)/parasitics.log 2>&1 || { tail -n 20 $(SLICE_VIEWS)/parasitics.log; exit 1; }; \
+	for corner in $(VIEW_CORNERS); do \
+	  [ -s $(SLICE_PARASITICS)/parasitics/$$corner.spef ] || { echo "FAIL no $$corner parasitics from sign-off"; exit 1; }; \
+	done; \
+	echo $$digest > $(SLICE_VIEWS)/parasitics.sha256
+
 # Slice views for the top, one session a corner
 define view_rule
 $(SLICE_VIEWS)/lc_slice_$(1).lib: LEVEL := lc_slice
@@ -116,7 +133,8 @@ $(SLICE_VIEWS)/lc_slice_$(1).lib: STAGE_SCRIPT := $(FLOW_DIR)/timing_model.tcl
 $(SLICE_VIEWS)/lc_slice_$(1).lib: STAGE_IN := $(SLICE_VIEW_DB)
 $(SLICE_VIEWS)/lc_slice_$(1).lib: STAGE_OUT :=
 $(SLICE_VIEWS)/lc_slice_$(1).lib: $(FLOW_DIR)/timing_model.tcl $(call common_inputs,lc_slice) \
-		$(FLOW_DIR)/load_timing.tcl $(VIEW_SDC_lc_slice) $(SLICE_VIEW_DB) FORCE
+		$(FLOW_DIR)/load_timing.tcl $(VIEW_SDC_lc_slice) $(SLICE_VIEW_DB) \
+		$(SLICE_PARASITICS)/parasitics/SS.spef FORCE
 	$$(run_stage)
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))

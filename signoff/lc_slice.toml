@@ -76,9 +76,20 @@ modes = ["func"]
 output_pct = [0.0, 70.0]
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func"]
 input_pct = [0.0, 60.0]
+
+# The top's distribution across the die brings the scan enable no earlier
+# than 2% and no later than 70% of the period.
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_pct = [2.0, 70.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
 output_pct = [0.0, 70.0]
 
 [[timing.port]]
