@@ -7,7 +7,7 @@ HANDOFF_THREADS := 4
 HANDOFF_LEVELS := lc_slice lc_top
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_RCFIT ?= $(BUILD)/rcfit
+HANDOFF_RCFIT ?= $(HANDOFF_WORK)/rcfit
 FLOW_DIR ?= flow
 SLICE_VIEWS ?= $(BUILD)/lc_slice/pnr/views
 SIGNOFF_RUN_lc_slice ?= $(BUILD)/signoff/lc_slice
@@ -147,7 +147,14 @@ handoff-pins:
 HANDOFF_BASELINE = $(HANDOFF_DIR)/baseline
 HANDOFF_TECH_FILES := cells_allowed.txt cells_dont_use.txt cells_clock_buffers.txt cells_clock_inverters.txt tech.json
 
+# The layer RC in use was fitted to an earlier routed build. The baseline
+# gives its error against an extraction of the signed-off layouts, beside
+# what a new fit of that extraction would give.
 handoff-baseline:
+	@$(foreach level,$(RCFIT_LEVELS),echo "extraction of $(level)" && $(call rcfit_extract,$(level),$(HANDOFF_RCFIT)) && ) true
+	@python3 scripts/fit_layer_rc.py --platform-rc $(PLATFORM_DIR)/setRC.tcl $(call rcfit_layouts,$(HANDOFF_RCFIT)) \
+		--committed flow/tech/layer_rc_fitted.tcl --table $(HANDOFF_RCFIT)/fit.txt -o $(HANDOFF_RCFIT)/refit.tcl \
+		> $(HANDOFF_RCFIT)/fit.log 2>&1 || { cat $(HANDOFF_RCFIT)/fit.log; exit 1; }
 	@python3 scripts/handoff_files.py fit --layer-rc flow/tech/layer_rc_fitted.tcl --table $(HANDOFF_RCFIT)/fit.txt
 	@$(foreach level,$(HANDOFF_LEVELS),python3 scripts/handoff_files.py fresh --layout $(BUILD)/$(level)/final/$(level).def \
 		$(TIMING_BUILD)/correlation/$(level).txt $(TIMING_BUILD)/margins/$(level).txt && ) true
@@ -155,6 +162,7 @@ handoff-baseline:
 		$(foreach file,$(HANDOFF_TECH_FILES),$(TECH_DIR)/$(file) $(HANDOFF_BASELINE)/tech/$(file))
 	@$(call handoff_files,copy) --target $@ flow/tech/layer_rc_fitted.tcl $(HANDOFF_BASELINE)/layer_rc/layer_rc_fitted.tcl \
 		$(HANDOFF_RCFIT)/fit.txt $(HANDOFF_BASELINE)/layer_rc/fit.txt \
+		$(HANDOFF_RCFIT)/refit.tcl $(HANDOFF_BASELINE)/layer_rc/layer_rc_refit.tcl \
 		$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_RCFIT)/$(level)/$(level).spef $(HANDOFF_BASELINE)/layer_rc/$(level).spef \
 		$(HANDOFF_RCFIT)/$(level)/lengths.csv $(HANDOFF_BASELINE)/layer_rc/$(level)_lengths.csv)
 	@$(call handoff_files,copy) --target $@ \

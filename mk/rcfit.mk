@@ -7,25 +7,27 @@ LAYER_RC_FITTED ?= flow/tech/layer_rc_fitted.tcl
 
 .PHONY: fit-layer-rc test-rcfit
 
-# rcfit_extract(level)
+# rcfit_extract(level, folder)
 define rcfit_extract
-mkdir -p $(RCFIT_BUILD)/$(1) && \
+mkdir -p $(2)/$(1) && \
 LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_TCL=$(TECH_TCL) THREADS=$(RCFIT_THREADS) \
 CORNER=SS SLICE_VIEWS=$(SLICE_VIEWS) LAYOUT=$(BUILD)/$(1)/final/$(1).def \
-LENGTH_FILE=$(RCFIT_BUILD)/$(1)/lengths.csv SPEF_FILE=$(RCFIT_BUILD)/$(1)/$(1).spef \
-openroad -no_splash -threads $(RCFIT_THREADS) scripts/fit_layer_rc.tcl < /dev/null > $(RCFIT_BUILD)/$(1)/extract.log 2>&1 \
-|| { tail -n 20 $(RCFIT_BUILD)/$(1)/extract.log; exit 1; }
+LENGTH_FILE=$(2)/$(1)/lengths.csv SPEF_FILE=$(2)/$(1)/$(1).spef \
+openroad -no_splash -threads $(RCFIT_THREADS) scripts/fit_layer_rc.tcl < /dev/null > $(2)/$(1)/extract.log 2>&1 \
+|| { tail -n 20 $(2)/$(1)/extract.log; exit 1; }
 endef
+
+# rcfit_layouts(folder): the fit's --layout arguments of both levels
+rcfit_layouts = $(foreach level,$(RCFIT_LEVELS),--layout $(1)/$(level)/lengths.csv $(1)/$(level)/$(level).spef)
 
 # One set of values serves both levels, so the fit takes their nets
 # together. The committed file then feeds every later build, which changes
 # the layouts that a new fit would read: run this by hand after a routed
 # build and commit the result with its figures.
 fit-layer-rc: $(BUILD)/lc_slice/final/lc_slice.odb $(BUILD)/lc_top/final/lc_top.odb
-	@echo "extraction of lc_slice" && $(call rcfit_extract,lc_slice)
-	@echo "extraction of lc_top" && $(call rcfit_extract,lc_top)
-	python3 scripts/fit_layer_rc.py --platform-rc $(PLATFORM_DIR)/setRC.tcl \
-		$(foreach level,$(RCFIT_LEVELS),--layout $(RCFIT_BUILD)/$(level)/lengths.csv $(RCFIT_BUILD)/$(level)/$(level).spef) \
+	@echo "extraction of lc_slice" && $(call rcfit_extract,lc_slice,$(RCFIT_BUILD))
+	@echo "extraction of lc_top" && $(call rcfit_extract,lc_top,$(RCFIT_BUILD))
+	python3 scripts/fit_layer_rc.py --platform-rc $(PLATFORM_DIR)/setRC.tcl $(call rcfit_layouts,$(RCFIT_BUILD)) \
 		--table $(RCFIT_BUILD)/fit.txt -o $(LAYER_RC_FITTED)
 
 # The fit on its bad cases
@@ -38,3 +40,5 @@ test-rcfit:
 	@$(call expect_line,rcfit_no_nets,^FAIL layer RC fit: no routed signal nets in both)
 	@$(call expect_failure,rcfit_missing,$(call rcfit_case,absent.spef))
 	@$(call expect_line,rcfit_missing,^FAIL layer RC fit: missing file .*absent.spef)
+	@$(call expect_failure,rcfit_committed_missing,$(call rcfit_case,layout.spef) --committed $(RCFIT_CASE)/absent.tcl)
+	@$(call expect_line,rcfit_committed_missing,^FAIL layer RC fit: missing file .*absent.tcl)

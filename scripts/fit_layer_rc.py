@@ -137,10 +137,13 @@ def main():
     parser.add_argument("--min-length", type=float, default=1.0, help="um on a layer for a net to count there")
     parser.add_argument("-o", "--output", required=True, help="Tcl file of set_layer_rc lines")
     parser.add_argument("--table", help="text file of the per-layer figures")
+    parser.add_argument("--committed", help="layer RC in use, whose error against these layouts the table gives")
     args = parser.parse_args()
 
     try:
         platform, platform_cuts = read_platform(args.platform_rc)
+        if args.committed:
+            committed, committed_cuts = read_platform(args.committed)
         lengths = []
         cuts = []
         measured = []
@@ -197,6 +200,15 @@ def main():
 
     # Residual of each layer over the nets that run mostly on it
     totals = lengths.sum(axis=1)
+    if args.committed:
+        table = committed_table(args.committed, committed, committed_cuts, platform, platform_cuts,
+                                lengths, cuts, resistance, capacitance, net_counts, fit_r, fit_c, fit_via,
+                                via_used)
+        print(table)
+        if args.table:
+            with open(args.table, "w") as out:
+                out.write(table + "\n")
+        return write_fit(args, sources, lengths, fitted, net_counts, fit_r, fit_c, fit_via, via_used, measured)
     rows = []
     header = (f"{'layer':5} {'nets':>6} {'R platform':>11} {'R fitted':>10} {'C platform':>11} {'C fitted':>10}"
               f" {'main nets':>9} {'R resid':>8} {'C resid':>8} {'C resid platform':>16}")
@@ -228,6 +240,57 @@ def main():
         with open(args.table, "w") as out:
             out.write(table + "\n")
 
+    return write_fit(args, sources, lengths, fitted, net_counts, fit_r, fit_c, fit_via, via_used, measured)
+
+
+def committed_table(path, committed, committed_cuts, platform, platform_cuts, lengths, cuts, resistance,
+                    capacitance, net_counts, fit_r, fit_c, fit_via, via_used):
+    """The layer RC in use against these layouts' extraction, beside a new fit of it."""
+    missing = [cut for index, cut in enumerate(CUTS) if via_used[index] and cut not in committed_cuts]
+    if missing:
+        raise SystemExit(f"FAIL layer RC fit: {path} gives no values for {' '.join(missing)}")
+    committed_r = np.array([committed[layer][0] for layer in LAYERS])
+    committed_c = np.array([committed[layer][1] for layer in LAYERS])
+    committed_via = np.array([committed_cuts.get(cut, 0.0) for cut in CUTS])
+    platform_c = np.array([platform[layer][1] for layer in LAYERS])
+    predicted_r = lengths @ committed_r + cuts @ committed_via
+    predicted_c = lengths @ committed_c
+    refit_r = lengths @ fit_r + cuts @ fit_via
+    refit_c = lengths @ fit_c
+    platform_predicted_c = lengths @ platform_c
+
+    totals = lengths.sum(axis=1)
+    rows = [f"{'layer':5} {'nets':>6} {'R platform':>11} {'R in use':>10} {'C platform':>11} {'C in use':>10}"
+            f" {'R refit':>10} {'C refit':>10} {'main nets':>9} {'R resid':>8} {'C resid':>8}"
+            f" {'R resid refit':>13} {'C resid refit':>13} {'C resid platform':>16}"]
+    for index, layer in enumerate(LAYERS):
+        main = lengths[:, index] >= 0.5 * totals
+        rows.append(f"{layer:5} {net_counts[index]:6d} {platform[layer][0]:11.4e} {committed_r[index]:10.4e}"
+                    f" {platform[layer][1]:11.4e} {committed_c[index]:10.4e}"
+                    f" {fit_r[index]:10.4e} {fit_c[index]:10.4e} {int(main.sum()):9d}"
+                    f" {relative_rms(predicted_r[main], resistance[main]):>8}"
+                    f" {relative_rms(predicted_c[main], capacitance[main]):>8}"
+                    f" {relative_rms(refit_r[main], resistance[main]):>13}"
+                    f" {relative_rms(refit_c[main], capacitance[main]):>13}"
+                    f" {relative_rms(platform_predicted_c[main], capacitance[main]):>16}")
+    rows.append("")
+    rows.append(f"{'cut':5} {'vias':>8} {'R platform':>11} {'R in use':>10} {'R refit':>10}")
+    for index, cut in enumerate(CUTS):
+        if via_used[index]:
+            rows.append(f"{cut:5} {int(cuts[:, index].sum()):8d} {platform_cuts.get(cut, float('nan')):11.4e}"
+                        f" {committed_via[index]:10.4e} {fit_via[index]:10.4e}")
+    rows.append("")
+    rows.append(f"in use: {path}")
+    rows.append(f"nets {len(resistance)}, R in kohm/um, C in fF/um, via R in kohm;"
+                " residuals are relative RMS over the nets that run mostly on the layer")
+    rows.append(f"all nets: in use R residual {relative_rms(predicted_r, resistance)},"
+                f" C residual {relative_rms(predicted_c, capacitance)};"
+                f" refit R residual {relative_rms(refit_r, resistance)},"
+                f" C residual {relative_rms(refit_c, capacitance)}")
+    return "\n".join(rows)
+
+
+def write_fit(args, sources, lengths, fitted, net_counts, fit_r, fit_c, fit_via, via_used, measured):
     # Signal default as the length-weighted mean of the fitted layers
     layer_lengths = lengths.sum(axis=0)
     weights = layer_lengths * fitted
