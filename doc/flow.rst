@@ -719,12 +719,13 @@ Every check has a bad case that it must fail with a named message
 Run times
 ---------
 
-The figures below are from the closing run (run r12), on 8 router threads,
+The figures below are from the closing run (run r15), on 8 router threads,
 read from the times at which each stage's log was last written. The first
-stage's start is not recorded. The layout of both levels takes under two
-minutes; the whole ``make signoff`` took 21 minutes, almost all of it in the
-two sign-off runs (3 min 37 s for the slice, 7 min 55 s for the top) and the
-own checks.
+stage's start is not recorded. The layout of both levels takes about two
+minutes, and sign-off's extraction of the slice for its views 33 s. The
+whole ``make signoff`` took 24 min 15 s, almost all of it in the two
+sign-off runs (about 4 min 12 s for the slice and 8 min 47 s for the top,
+to their last check) and the own checks.
 
 .. list-table::
    :header-rows: 1
@@ -733,58 +734,58 @@ own checks.
      - lc_slice (s)
      - lc_top (s)
    * - ``2_pins``
-     - 0.3
-     - 0.9
+     - 0.4
+     - 1.0
    * - ``3_macros``
      - 0.1
      - 0.1
    * - ``4_taps``
      - 0.1
-     - 0.1
+     - 0.2
    * - ``5_power``
      - 0.2
-     - 0.3
+     - 0.4
    * - ``6_scan``
      - 0.1
      - 0.2
    * - ``7_global_place``
-     - 2.0
-     - 3.8
+     - 2.3
+     - 4.5
    * - ``8_scan_stitch``
      - 0.1
      - 0.2
    * - ``9_repair``
-     - 1.5
-     - 2.4
+     - 2.1
+     - 3.2
    * - ``10_detail_place``
      - 0.5
-     - 0.7
+     - 0.9
    * - ``11_clock_tree``
-     - 1.6
-     - 2.7
+     - 1.9
+     - 3.4
    * - ``12_clock_repair``
-     - 3.1
-     - 9.4
+     - 3.6
+     - 8.1
    * - ``13_global_route``
      - 1.4
-     - 2.2
+     - 3.1
    * - ``14_route_repair``
-     - 2.4
-     - 3.9
+     - 2.5
+     - 5.3
    * - ``15_detail_route``
-     - 2.4
-     - 6.0
+     - 3.2
+     - 7.2
    * - ``16_fill``
-     - 1.3
-     - 2.7
+     - 1.5
+     - 2.9
    * - ``17_eco``
      - 1.1
-     - 1.8
+     - 2.4
    * - final
-     - 1.2
-     - 2.8
+     - 1.7
+     - 3.0
    * - GDS merge
-     - 2.3
-     - 16.5
+     - 2.8
+     - 24.2
 
 The ECO stage's own sign-off took 3 min 29 s (run r10).
