@@ -611,32 +611,34 @@ not repeat sign-off's worst slack.
    :header-rows: 1
 
    * - figure
-     - lc_slice (run r12)
-     - lc_top (run r12)
+     - lc_slice (run r15)
+     - lc_top (run r15)
    * - mean absolute difference
-     - 3.6 ps
-     - 4.0 ps
+     - 2.0 ps
+     - 10.1 ps
    * - 95th percentile
-     - 8.1 ps
-     - 10.5 ps
+     - 4.0 ps
+     - 15.2 ps
    * - mean difference, global route minus signed-off
-     - +0.6 ps
-     - -3.7 ps
+     - +1.9 ps
+     - -10.0 ps
    * - setup at SS: clock repair, route repair, final, sign-off
-     - +46.0, +45.6, +43.7, +45.6 ps
-     - +33.8, +35.1, +33.7, +38.8 ps
+     - +45.7, +49.3, +46.9, +48.0 ps
+     - +56.1, +54.0, +67.1, +70.9 ps
    * - hold at FF: clock repair, route repair, final, sign-off
-     - +15.0, +13.5, +12.4, +10.6 ps
-     - +16.0, +14.5, +14.5, +13.2 ps
+     - +15.0, +13.7, +13.6, +12.4 ps
+     - +16.0, +14.7, +13.3, +10.7 ps
 
-The global route's setup slack is within a few ps of sign-off's on the mean
-at both levels, and the global-route margin of 20 ps covers the 95th
-percentile of the difference in either direction with room to spare. The
-clock-tree margin adds 10 ps for the tree's wires and buffers. Hold lost at
-most 4.4 ps between the clock repair and sign-off, 2.9 ps between the route
-repair and sign-off and 1.8 ps between the final stage and sign-off, and flat
-timing read the same +10.6 ps at FF as the slice alone (run r12). Each hold
-margin (15, 10 and 6 ps) covers the loss from its stage with room left.
+At the slice the global route's setup slack is within 2 ps of sign-off's on
+the mean. At the top it reads 10 ps pessimistic on the mean, and the
+global-route margin of 20 ps still covers the 95th percentile of the
+difference (15.2 ps). In run r12, before the slice's views were timed from
+sign-off's extraction, the top read 4.0 and 10.5 ps. The clock-tree margin
+adds 10 ps for the tree's wires and buffers. Hold lost at most 5.3 ps
+between the clock repair and sign-off, 4.0 ps between the route repair and
+sign-off and 2.6 ps between the final stage and sign-off, and flat timing
+read the same +10.7 ps at FF as the top alone (run r15). Each hold margin
+(15, 10 and 6 ps) covers the loss from its stage with room left.
 
 ``make stage-margins`` reads the closing report of each step but the ECO,
 which reports against its own margins, and the margins in the level's
@@ -645,7 +647,7 @@ top's clock-repair hold at FF read 14.9 ps against 15, because the repair
 stopped at 15.0 ps by its own timing and legalization then took 0.1 ps.
 ``12_clock_repair`` now times the legalized placement after each round of
 hold repair and repeats with the target 1 ps higher while it misses. In run
-r12 the top needed the second round (14.71 ps, then 16.00 ps), and every
+r15 the top needed the second round (14.91 ps, then 16.00 ps), and every
 stage of both levels met its margins.
 
 Own checks

@@ -104,7 +104,7 @@ Insertion delay from each clock pin to the registers. The slice's figures
 are its Liberty's clock-tree path arcs, earliest to latest at 40 ps input
 transition; the top's are sign-off's mean clock arrival at the registers of
 each clock, with the slices' registers included for ``clk_core`` (ps, run
-r12):
+r16):
 
 .. list-table::
    :header-rows: 1
@@ -114,21 +114,21 @@ r12):
      - TT
      - FF
    * - ``lc_slice``, ``clk_core``
-     - 132.9 to 150.2
-     - 99.5 to 114.7
-     - 80.1 to 94.4
+     - 135.2 to 152.6
+     - 102.0 to 118.0
+     - 82.9 to 98.3
    * - ``lc_top``, ``clk_core``
-     - 257.0
-     - 195.0
-     - 159.7
+     - 266.7
+     - 199.8
+     - 162.0
    * - ``lc_top``, ``clk_bus``
-     - 170.4
-     - 132.4
-     - 111.5
+     - 172.4
+     - 132.2
+     - 109.3
    * - ``lc_top``, ``clk_reg``
-     - 67.8
-     - 50.3
-     - 40.2
+     - 65.1
+     - 48.1
+     - 38.4
 
 The neighbour bus needs care at the chip level. Each block meets 450 ps of
 outside delay on ``nbr_in`` and on ``nbr_out``, but the two budgets of an
@@ -409,8 +409,8 @@ covered them.
 Figures of the release run
 --------------------------
 
-The release run (run r13) gave the same figures as the closing run (run
-r12), whose layouts it repeats byte for byte.
+The release run (run r16) gave the same figures as the closing run (run
+r15), whose layouts it repeats.
 
 .. list-table::
    :header-rows: 1
@@ -419,47 +419,44 @@ r12), whose layouts it repeats byte for byte.
      - lc_slice
      - lc_top
    * - setup slack, func, SS
-     - +45.6 ps
-     - +38.8 ps
+     - +48.0 ps
+     - +70.9 ps
    * - hold slack, func, FF
-     - +10.6 ps
-     - +13.2 ps
+     - +12.4 ps
+     - +10.7 ps
    * - setup slack, shift, SS
-     - +4,417 ps
-     - +710 ps
+     - +4,435 ps
+     - +680 ps
    * - flat timing, top with its slices in place
      - 
-     - setup +38.8 ps (SS), hold +10.6 ps (FF)
+     - setup +51.9 ps (SS), hold +10.7 ps (FF)
    * - ``clk_core`` arrival spread over all registers
-     - 11.8 ps (SS), 14.3 ps (FF)
-     - 23.2 ps (SS), 18.9 ps (FF)
+     - 8.1 ps (SS), 11.6 ps (FF)
+     - 25.3 ps (SS), 15.4 ps (FF)
    * - power on the workload, TT (estimate)
      - 20.0 mW
-     - 111.4 mW, slices included
+     - 111.2 mW, slices included
    * - current per rail at 0.7 V (estimate)
      - 28.6 mA
      - 159 mA
    * - static drop, sign-off (estimate)
-     - 0.136% VDD, 0.131% VSS
-     - 1.261% VDD, 1.152% VSS
+     - 0.154% VDD, 0.157% VSS
+     - 1.261% VDD, 1.153% VSS
    * - static drop, own check with the slices' current spread (estimate)
      - 
-     - 0.594% VDD, 0.666% VSS
+     - 0.612% VDD, 0.668% VSS
 
 Not signed off or only estimated
 --------------------------------
 
 - Everything that rests on the SRAMs' typical-only views, as above.
-- The slice's Liberty is optimistic at its ports by up to 9.1, 10.5 and
-  11.9 ps at SS, TT and FF (worst at ``scan_en`` and the factor write port),
-  since it is written from an extraction without via resistance (run r13).
-  Paths of the top into and out of the slices read that much better in the
-  top's sign-off than in flat timing, which passes. A chip that times the
-  top from its own Liberty is not affected: that view passes its check.
+- The top's sign-off reads the slices through their Liberty views, which
+  are timed from sign-off's extraction and agree with the slice's layout
+  within 2 ps at its ports (``make check-handoff``, run r16). Flat timing of
+  both netlists covers the rest (+51.9 ps setup at SS, +10.7 ps hold at FF).
 - Power and current come from one workload of the testbench at TT.
 - DRC runs on a sample of windows at each level (36 of 63 in the slice, 84 of
-  420 in the top), with four further draws at each level in the closing run
-  (run r12), whose layouts the release run repeats.
+  420 in the top), with four further draws at each level (run r16).
 - Hold at FF is thin at both levels (the release figures above).
 - The four-state reset check covers the control outputs only.
 - Scan covers shift only, with no capture mode and no patterns.

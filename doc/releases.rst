@@ -1,6 +1,87 @@
 Releases
 ========
 
+1.1
+---
+
+Release 1.1 replaces 1.0 for chip integration and as the flow group's
+baseline. In 1.0 the slice's timing views were optimistic at its ports by up
+to 12 ps and failed their hand-off check, and the baseline's layer-RC
+extraction came from a folder outside the repository. Release 1.1 changes
+three things, and no RTL:
+
+- The slice's Liberty is timed from sign-off's own extraction of the routed
+  slice (``signoff run --only parasitics``), which the top is then built and
+  signed off with (run r14).
+- The slice takes ``scan_en`` between 2% and 70% of the period, so the top
+  keeps 20% to bring it across the die to the four slices. The top's port
+  budget for ``scan_en`` is unchanged.
+- ``make handoff`` extracts the signed-off layouts itself and gives the
+  baseline the error of the layer RC in use against them.
+
+The release run (run r16) rebuilt both levels from a clean clone of commit
+cf7ba71 with an empty build folder, signed them off, built and checked the
+hand-off views, and ran sign-off with ``--release`` at each level::
+
+    make signoff PNR_THREADS=8
+    make handoff
+    make check-handoff
+    signoff run signoff/lc_slice.toml --release --out build/signoff/release-lc_slice
+    signoff run signoff/lc_top.toml --release --out build/signoff/release-lc_top
+
+Both levels ended SIGNOFF PASS in ``make signoff``, whose own checks all
+passed, and again with ``--release``, with ``signoff/pending`` empty.
+``make handoff`` built every view, and ``make check-handoff`` passed every
+check. The layouts and figures are those of the closing run at commit
+6c1ad81 (run r15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lc_slice
+     - lc_top
+   * - setup slack, func, SS
+     - +48.0 ps
+     - +70.9 ps
+   * - hold slack, func, FF
+     - +12.4 ps
+     - +10.7 ps
+   * - flat timing, both levels
+     - 
+     - setup +51.9 ps (SS), hold +10.7 ps (FF)
+   * - static drop, VDD / VSS (estimate)
+     - 0.154% / 0.157%
+     - 1.261% / 1.153%
+   * - power on the workload, TT (estimate)
+     - 20.0 mW
+     - 111.2 mW, slices included
+   * - placed cells
+     - 13,740
+     - 33,391 (88,351 with four slices)
+   * - correlation, mean and 95th percentile
+     - 2.0 and 4.0 ps
+     - 10.1 and 15.2 ps
+
+The limits that the block is signed off to are those of 1.0 (below), and
+the hand-off contents are the same, with ``baseline/layer_rc`` now holding
+the release layouts' extraction, the table of the values in use against it
+(``fit.txt``) and a new fit of it (``layer_rc_refit.tcl``).
+
+Open or estimated in 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The layer RC in use was fitted in run r08. Against the release layouts
+  its M6 capacitance is 32% above a new fit's, though its overall error is
+  the same (22.2% in capacitance). It was not fitted again.
+- DRC is judged on a draw of 10 um windows at each level, with four more
+  draws per level (run r16). Windows that no draw took are not checked.
+- The SRAMs have typical-only timing views and no layout, so SRAM paths,
+  power and the static drop are estimates, and the GDS holds the SRAMs as
+  empty cells.
+- Surviving mutants, the four-state reset of data outputs, scan capture and
+  thin fast-corner hold, as the README lists.
+
 1.0
 ---
 

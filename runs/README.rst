@@ -234,3 +234,39 @@ each run that decided something.
      - 0
      - 0
      - as r12
+   * - :doc:`r14_slice_views`
+     - 6c1ad81 and trials before it, working tree
+     - both
+     - routed to GDS; sign-off of the trials with via resistance
+     - top clock-tree stage +10.0 before, +56.1 after
+     - 
+     - 0
+     - 0
+     - slice views optimistic by 12 ps before, passing after
+   * - :doc:`r15_closing_run`
+     - 6c1ad81, clean clone
+     - lc_slice
+     - sign-off, SIGNOFF PASS; hand-off checks pass
+     - +48.0 / 0 (SS)
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 13,740 placed cells, 59.3%
+   * - :doc:`r15_closing_run`
+     - 6c1ad81, clean clone
+     - lc_top
+     - sign-off, SIGNOFF PASS; hand-off checks pass
+     - +70.9 / 0 (SS)
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 33,391 placed cells, 77.4%
+   * - :doc:`r16_release_1_1`
+     - cf7ba71, clean clone
+     - both
+     - sign-off with --release, SIGNOFF PASS; hand-off built, every check passing
+     - as r15
+     - as r15
+     - 0
+     - 0
+     - as r15

@@ -18,66 +18,68 @@ pictures of both levels after routing.
 
 ## Status
 
-Release 1.0. Both levels are **signed off**: the release run (run r13) on a
-clean clone of commit 7694413 with an empty build folder ended SIGNOFF PASS
+Release 1.1. Both levels are **signed off**: the release run (run r16) on a
+clean clone of commit cf7ba71 with an empty build folder ended SIGNOFF PASS
 for `lc_slice` and `lc_top` with the locked limits, in `make signoff` and
 with `--release`, every own check passed, and `signoff/pending` is empty.
-Its layouts and figures are those of the closing run at commit da175f1 (run
-r12, 21 minutes on 8 router threads), whose DEFs and netlists they equal
-byte for byte. `make handoff` builds every view; its checks pass but for
-the slice's timing views, which are optimistic at the slice's ports by up
-to 12 ps (below and in `doc/releases.rst`). The RTL is frozen at commit
-65223b1. Later commits change documents only. Figures that rest on the
-SRAMs' typical-only views are estimates.
+`make handoff` builds every view and `make check-handoff` passes every check,
+the slice's timing views included. The release run repeats the layouts and
+figures of the closing run at commit 6c1ad81 (run r15, 24 minutes on 8
+router threads). Release 1.1 differs from 1.0 (run r13) in the slice's
+views, now timed from sign-off's extraction, in the slice's budget for the
+scan enable (2% to 70% of the period), and in a baseline that `make handoff`
+builds without outside files (`doc/releases.rst`). The RTL is frozen at
+commit 65223b1. Later commits change documents only. Figures that rest on
+the SRAMs' typical-only views are estimates.
 
 | target | limit | lc_slice | lc_top | run |
 |---|---|---|---|---|
-| core clock, setup at SS, func | 941.176 ps, slack >= 0 | +45.6 ps | +38.8 ps | r12, r13, sign-off, extracted, 5% derates |
-| hold at FF, func | slack >= 0 | +10.6 ps | +13.2 ps | r12, sign-off |
-| scan shift at 100 MHz, setup at SS | slack >= 0 | +4,417 ps | +710 ps | r12, sign-off |
-| flat timing across both levels | slack >= 0 | | setup +38.8 ps (SS), hold +10.6 ps (FF) | r12, own check |
-| throughput | 1000 samples per 1000 cycles | 1000 | 1000 | r12, testbench workload |
-| latency, link sum to impaired sample | at most 8 cycles | 8 | 8 | r12, testbench workload |
-| cells, synthesized | planned 12,200 and 20,200 (first estimated 26,000 and 13,000) | 12,194 | 20,128 of its own; 68,904 in all | r12, sign-off size |
-| cells, placed | about 117,000 in all (first estimate) | 13,399 | 32,880 of its own; 86,476 in all | r12 |
-| SRAMs | 14 | 3 (256x32) | 2 (256x128); 14 in all | r12 |
-| die area | 5,641 and 40,520 um2 | 5,640.7 um2 (67.392 x 83.700 um) | 40,519.8 um2 (203.904 x 198.720 um) | r12, sign-off goals |
-| floorplan | near-square, 2x2, 54% at start, channels at most 12 um | 53.7% at the floorplan | aspect 1.026; channels 11.66 and 11.34 um | r12, floorplan check |
-| routing layers | M1-M5; M1-M7 with M8-M9 for power | M2-M5 | M2-M7, supply to M9 | r12, sign-off |
-| static IR drop (estimate) | 2% per rail, shared 0.3% and 1.7% | 0.136% | 1.261% VDD, 1.152% VSS by sign-off; 0.594% and 0.666% by `make ir-spread` | r12 (grid of run r11) |
-| SLVT share of placed cells | at most 28% | 4.1% | 4.8% | r12, own check |
-| DRC and LVS | no error beyond a stock block's | pass | pass | r12, sign-off (DRC on sampled windows, see below) |
-| global route against signed-off slack | mean 15 ps, 95th percentile 35 ps | 3.6 and 8.1 ps | 4.0 and 10.5 ps | r12, own check, 1,000 worst clk_core endpoints |
-| stage margins | each stage's written margin | all met | all met | r12, own check |
-| line and branch coverage | at least 90% | 99.1% and 98.5% | 99.6% and 99.2% | r12, sign-off |
-| mutants caught, all and control | 85% and 70% | 93.3% and 85% | 100% and 95% | r12, sign-off |
-| power on the workload at TT (estimate) | | 20.0 mW | 111.4 mW, slices included | r12, sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | r12; r13 with `--release` |
+| core clock, setup at SS, func | 941.176 ps, slack >= 0 | +48.0 ps | +70.9 ps | r15, r16, sign-off, extracted, 5% derates |
+| hold at FF, func | slack >= 0 | +12.4 ps | +10.7 ps | r15, sign-off |
+| scan shift at 100 MHz, setup at SS | slack >= 0 | +4,435 ps | +680 ps | r15, sign-off |
+| flat timing across both levels | slack >= 0 | | setup +51.9 ps (SS), hold +10.7 ps (FF) | r15, own check |
+| throughput | 1000 samples per 1000 cycles | 1000 | 1000 | r15, testbench workload |
+| latency, link sum to impaired sample | at most 8 cycles | 8 | 8 | r15, testbench workload |
+| cells, synthesized | planned 12,200 and 20,200 (first estimated 26,000 and 13,000) | 12,194 | 20,128 of its own; 68,904 in all | r15, sign-off size |
+| cells, placed | about 117,000 in all (first estimate) | 13,740 | 33,391 of its own; 88,351 in all | r15 |
+| SRAMs | 14 | 3 (256x32) | 2 (256x128); 14 in all | r15 |
+| die area | 5,641 and 40,520 um2 | 5,640.7 um2 (67.392 x 83.700 um) | 40,519.8 um2 (203.904 x 198.720 um) | r15, sign-off goals |
+| floorplan | near-square, 2x2, 54% at start, channels at most 12 um | 53.7% at the floorplan | aspect 1.026; channels 11.66 and 11.34 um | r15, floorplan check |
+| routing layers | M1-M5; M1-M7 with M8-M9 for power | M2-M5 | M2-M7, supply to M9 | r15, sign-off |
+| static IR drop (estimate) | 2% per rail, shared 0.3% and 1.7% | 0.154% VDD, 0.157% VSS | 1.261% VDD, 1.153% VSS by sign-off; 0.612% and 0.668% by `make ir-spread` | r15 (grid of run r11) |
+| SLVT share of placed cells | at most 28% | 12.1% | 3.8% | r15, own check |
+| DRC and LVS | no error beyond a stock block's | pass | pass | r15, sign-off (DRC on sampled windows, see below) |
+| global route against signed-off slack | mean 15 ps, 95th percentile 35 ps | 2.0 and 4.0 ps | 10.1 and 15.2 ps | r15, own check, 1,000 worst clk_core endpoints |
+| stage margins | each stage's written margin | all met | all met | r15, own check |
+| line and branch coverage | at least 90% | 99.1% and 98.5% | 99.6% and 99.2% | r15, sign-off |
+| mutants caught, all and control | 85% and 70% | 93.3% and 85% | 100% and 95% | r15, sign-off |
+| power on the workload at TT (estimate) | | 20.0 mW | 111.2 mW, slices included | r15, sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | r15; r16 with `--release` |
 
 Closed: both levels signed off from a clean build with the flow as
-delivered; the top's drop under sign-off's model of a hardened slice, met by
-pairing the M6 and M8 straps on the slice rows' pin middles and doubling the
-M7 and M9 straps (run r11, from 2.84% to 1.26%); the stage margins at every
-stage of both levels; the scripted ECO stage, shown repairing a slice that
-misses hold and signed off against its frozen start (run r10); the layer RC
-fitted to extraction (run r08); coverage and mutants in CI.
+delivered; the hand-off views of both levels, each passing its check, with
+the slice's Liberty timed from sign-off's extraction (runs r14 and r15); the
+top's drop under sign-off's model of a hardened slice, met by pairing the M6
+and M8 straps on the slice rows' pin middles and doubling the M7 and M9
+straps (run r11, from 2.84% to 1.26%); the stage margins at every stage of
+both levels; the scripted ECO stage, shown repairing a slice that misses
+hold and signed off against its frozen start (run r10); the layer RC fitted
+to extraction (run r08); coverage and mutants in CI.
 
 Open and known weaknesses:
 
-- The slice's timing views are written from the router's extraction, which
-  gives the cuts no resistance, and are optimistic at its ports by up to
-  9.1, 10.5 and 11.9 ps at SS, TT and FF against the final netlist with
-  sign-off's parasitics, so `make check-handoff` fails on them (run r13).
-  The top's sign-off reads these views; flat timing with sign-off's
-  parasitics passes at +38.8 ps setup and +10.6 ps hold. Views written with
-  the cuts' resistance passed the check but cost the top's clock-tree stage
-  its setup margin on `scan_en` into the slices (+10.0 ps against 30).
-- The hand-off's layer-RC extraction and fit report come from run r08's
-  build, kept outside the repository.
-
+- The layer RC in use was fitted in run r08, before the top's M6 and M8
+  strap pairs. Against the release layouts its overall error equals a new
+  fit's (22.2% in capacitance), but its M6 capacitance is 32% above a new
+  fit's, and nets that run mostly on M6 read 40.6% of error against 20.2%
+  (run r15). It was not fitted again.
+- The top's global route now reads setup 10 ps more pessimistic than
+  sign-off on average (10.1 ps mean absolute difference, 15.2 ps at the 95th
+  percentile, against 4.0 and 10.5 ps in release 1.0); both are inside the
+  limits of 15 and 35 ps (run r15).
 - DRC runs on a sample of 10 um windows at each level (36 of the slice's 63,
   84 of the top's 420); four further draws with `--seed` at each level are
-  listed in run r12. Windows that no draw took are not checked.
+  listed in run r16. Windows that no draw took are not checked.
 - The SRAMs have typical-only timing views and no layout, so SRAM paths,
   SRAM power and the drop are estimates, and their layout must come from
   elsewhere before a chip-level DRC or LVS.
@@ -94,8 +96,8 @@ Open and known weaknesses:
   at the next compare start).
 - The four-state reset check shows `imp*_valid`, `reg_ack`, `reg_err` and
   `nbr_out` known after each reset; the data outputs are not checked.
-- Fast-corner hold is thin: +10.6 ps in the slice alone and in flat timing,
-  +13.2 ps at the top.
+- Fast-corner hold is thin: +12.4 ps in the slice alone, +10.7 ps at the top
+  and in flat timing.
 - The bus budgets of two abutted blocks (450 ps outside delay each way) are
   not a split of one period: the chip must time the abutted `nbr_out` to
   `nbr_in` path with both blocks' views (see the integration notes).
@@ -147,8 +149,7 @@ SLVT share, floorplan, flat timing, clock arrivals, the top's spread drop,
 slack correlation and stage margins. It fails at the end if any step failed. `make images`
 redraws the pictures, and `make fit-layer-rc` fits the layer RC again from
 the routed layouts. `build/` may be a link to a cache folder; every result in
-it is rebuilt from committed files, but for the layer-RC fit's extraction
-that `make handoff` copies (`HANDOFF_RCFIT`, run r08).
+it is rebuilt from committed files.
 
     make handoff
     make check-handoff
