@@ -77,6 +77,10 @@ Open and known weaknesses:
   sign-off on average (10.1 ps mean absolute difference, 15.2 ps at the 95th
   percentile, against 4.0 and 10.5 ps in release 1.0); both are inside the
   limits of 15 and 35 ps (run r15).
+- The slice's views are timed from `signoff run --only parasitics`, which
+  reads the layout that `signoff/lc_slice.toml` names under `build/`. The
+  top can therefore be built only in the default build folder; the ECO
+  demonstration, which builds a slice alone elsewhere, makes no views.
 - DRC runs on a sample of 10 um windows at each level (36 of the slice's 63,
   84 of the top's 420); four further draws with `--seed` at each level are
   listed in run r16. Windows that no draw took are not checked.
