@@ -9,6 +9,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TECH_DIR := $(BUILD)/tech
 TECH_TCL ?= $(TECH_DIR)/tech.tcl
 
+# Sign-off reads the layouts and views of this build folder
+SIGNOFF_VARS = -D build=$(BUILD)
+
 include tools/tools.mk
 
 # Content digests
@@ -146,8 +149,8 @@ $(TOP_POWER_SOURCES): $(BUILD)/lc_top/final/lc_top.odb scripts/power_sources.py
 .PHONY: signoff
 signoff: route-lc_slice route-lc_top $(TOP_POWER_SOURCES)
 	@failed=""; \
-	signoff run signoff/lc_slice.toml $(SIGNOFF_FLAGS) || failed="$$failed lc_slice"; \
-	signoff run signoff/lc_top.toml $(SIGNOFF_FLAGS) || failed="$$failed lc_top"; \
+	signoff run signoff/lc_slice.toml $(SIGNOFF_VARS) --out $(BUILD)/signoff/lc_slice $(SIGNOFF_FLAGS) || failed="$$failed lc_slice"; \
+	signoff run signoff/lc_top.toml $(SIGNOFF_VARS) --out $(BUILD)/signoff/lc_top $(SIGNOFF_FLAGS) || failed="$$failed lc_top"; \
 	for target in final-checks check-floorplan timing-checks; do $(MAKE) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
@@ -191,17 +194,17 @@ test-units:
 	BUILD_DIR=$(BUILD)/unit/refit bash tests/unit/refit/run.sh
 
 test-function:
-	signoff run signoff/lc_slice.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-lc_slice
-	signoff run signoff/lc_top.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-lc_top
+	signoff run signoff/lc_slice.toml $(SIGNOFF_VARS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-lc_slice
+	signoff run signoff/lc_top.toml $(SIGNOFF_VARS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-lc_top
 
 test: test-model test-units test-function
 
 # Early sign-off of each level on its placed layout
 early: place-lc_slice place-lc_top
-	signoff run signoff/lc_slice.toml --early $(BUILD)/lc_slice/pnr/10_detail_place.def --out $(SIGNOFF_OUT)/early-lc_slice
-	signoff run signoff/lc_top.toml --early $(BUILD)/lc_top/pnr/10_detail_place.def --out $(SIGNOFF_OUT)/early-lc_top
+	signoff run signoff/lc_slice.toml $(SIGNOFF_VARS) --early $(BUILD)/lc_slice/pnr/10_detail_place.def --out $(SIGNOFF_OUT)/early-lc_slice
+	signoff run signoff/lc_top.toml $(SIGNOFF_VARS) --early $(BUILD)/lc_top/pnr/10_detail_place.def --out $(SIGNOFF_OUT)/early-lc_top
 
 # What CI runs on every landing
 ci: test test-checks test-timing test-rcfit test-handoff check-scan check-reset equiv-lc_slice-placed early
-	python3 scripts/check_floorplan.py lc_slice
-	python3 scripts/check_floorplan.py lc_top
+	python3 scripts/check_floorplan.py lc_slice --build $(BUILD)
+	python3 scripts/check_floorplan.py lc_top --build $(BUILD)

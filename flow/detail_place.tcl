@@ -1,7 +1,7 @@
 # Legal placement
 
-source $::env(FLOW_DIR)/load_timing.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+source $::env(FLOW_DIR)/load_corners.tcl
+source $::env(FLOW_DIR)/stage_report.tcl
 
 detailed_placement
 optimize_mirroring
@@ -10,3 +10,6 @@ check_placement -verbose
 # Every cell reaches the grid
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+estimate_parasitics -placement
+report_stage placement

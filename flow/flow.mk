@@ -34,10 +34,11 @@ script_10_detail_place = $(FLOW_DIR)/detail_place.tcl
 # The layer RC is named apart, since tech.tcl holds only its path.
 common_inputs = $(FLOW_DIR)/stage.tcl $(TECH_TCL) $(dir $(TECH_TCL))layer_rc.tcl $(FLOW_DIR)/$(1)/settings.tcl $(wildcard $(FLOW_DIR)/$(1)/slice_array.tcl)
 timing_inputs = $(FLOW_DIR)/load_timing.tcl $(SDC_$(1))
+corner_inputs = $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/stage_report.tcl $(LAYOUT_HOOKS) $(SDC_$(1))
 extra_1_floorplan = $(FLOW_DIR)/$(1)/outline.tcl $(NETLIST_$(1))
 extra_7_global_place = $(timing_inputs)
-extra_9_repair = $(timing_inputs)
-extra_10_detail_place = $(timing_inputs)
+extra_9_repair = $(corner_inputs)
+extra_10_detail_place = $(corner_inputs)
 
 # The top reads the slice's abstract and timing views
 top_inputs = $(SLICE_VIEWS)/lc_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/lc_slice_$(corner).lib)
@@ -108,8 +109,7 @@ previous_10_detail_place := 9_repair
 $(eval $(call level_rules,lc_slice))
 $(eval $(call level_rules,lc_top))
 
-# Sign-off's extraction of the routed slice, for its timing views. The run
-# reads the layout that the slice's configuration names under build/.
+# Sign-off's extraction of the routed slice, for its timing views
 SLICE_PARASITICS := $(SLICE_VIEWS)/signoff
 SLICE_PARASITICS_INPUTS := $(BUILD)/lc_slice/final/lc_slice.def $(BUILD)/lc_slice/final/lc_slice.gds \
 	signoff/lc_slice.toml signoff/lc_slice.limits.toml
@@ -117,7 +117,7 @@ $(SLICE_PARASITICS)/parasitics/SS.spef: $(SLICE_PARASITICS_INPUTS) FORCE
 	@digest=$$({ cat $(filter-out FORCE,$^); signoff --version; } | sha256sum | cut -c1-64); \
 	if [ -f $@ ] && [ "$$digest" = "$$(cat $(SLICE_VIEWS)/parasitics.sha256 2>/dev/null)" ]; then exit 0; fi; \
 	rm -f $(SLICE_VIEWS)/parasitics.sha256; echo "lc_slice: sign-off parasitics"; \
-	signoff run signoff/lc_slice.toml --only parasitics --out $(SLICE_PARASITICS) \
+	signoff run signoff/lc_slice.toml -D build=$(BUILD) --only parasitics --out $(SLICE_PARASITICS) \
 		> $(SLICE_VIEWS)/parasitics.log 2>&1 || { tail -n 20 $(SLICE_VIEWS)/parasitics.log; exit 1; }; \
 	for corner in $(VIEW_CORNERS); do \
 	  [ -s $(SLICE_PARASITICS)/parasitics/$$corner.spef ] || { echo "FAIL no $$corner parasitics from sign-off"; exit 1; }; \
@@ -188,8 +188,8 @@ images: $(foreach level,lc_slice lc_top,doc/images/$(level)_placed.png doc/image
 
 # Floorplan and scan targets of the placed levels
 check-floorplan: place-lc_slice place-lc_top
-	python3 scripts/check_floorplan.py lc_slice
-	python3 scripts/check_floorplan.py lc_top
+	python3 scripts/check_floorplan.py lc_slice --build $(BUILD)
+	python3 scripts/check_floorplan.py lc_top --build $(BUILD)
 
 test-check-floorplan:
 	python3 tests/test_check_floorplan.py
@@ -210,7 +210,6 @@ script_15_detail_route = $(FLOW_DIR)/detail_route.tcl
 script_16_fill = $(FLOW_DIR)/fill.tcl
 script_17_eco = $(FLOW_DIR)/eco.tcl
 
-corner_inputs = $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/stage_report.tcl $(LAYOUT_HOOKS) $(SDC_$(1))
 $(foreach stage,$(ROUTE_STAGES),$(eval extra_$(stage) = $$(corner_inputs)))
 
 previous_11_clock_tree := 10_detail_place

@@ -12,7 +12,9 @@ eco-demo:
 	cp -r flow $(ECO_DEMO)/flow
 	grep -q '^  repair_timing -hold' $(ECO_DEMO)/flow/clock_repair.tcl
 	grep -q '^repair_timing -hold' $(ECO_DEMO)/flow/route_repair.tcl
+	grep -q '^repair_timing -hold' $(ECO_DEMO)/flow/repair.tcl
 	sed -i '/^  repair_timing -hold/d' $(ECO_DEMO)/flow/clock_repair.tcl
 	sed -i '/^repair_timing -hold/d' $(ECO_DEMO)/flow/route_repair.tcl
-	$(MAKE) route-lc_slice BUILD=$(ECO_DEMO) FLOW_DIR=$(ECO_DEMO)/flow PNR_THREADS=$(PNR_THREADS)
+	sed -i '/^repair_timing -hold/d' $(ECO_DEMO)/flow/repair.tcl
+	$(MAKE) route-lc_slice views-lc_slice BUILD=$(ECO_DEMO) FLOW_DIR=$(ECO_DEMO)/flow PNR_THREADS=$(PNR_THREADS)
 	signoff run signoff/lc_slice.eco.toml -D eco_build=$(ECO_DEMO) --out $(BUILD)/signoff/lc_slice-eco

@@ -85,7 +85,7 @@ endef
 # resistance, which the router's own extraction leaves at zero. ASAP7 has
 # one set of extraction rules, so the three corners' files are the same.
 handoff-layout:
-	@$(foreach level,$(HANDOFF_LEVELS),python3 scripts/handoff_check.py signed $(level) --config signoff/$(level).toml \
+	@$(foreach level,$(HANDOFF_LEVELS),python3 scripts/handoff_check.py signed $(level) --config signoff/$(level).toml --define build=$(BUILD) \
 		--signoff-report $(SIGNOFF_RUN_$(level))/report.json --layout $(BUILD)/$(level)/final/$(level).def && ) true
 	@$(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,copy) --target $@ \
 		$(BUILD)/$(level)/final/$(level).gds $(call handoff_level,$(level))/$(level).gds \
@@ -149,15 +149,18 @@ HANDOFF_TECH_FILES := cells_allowed.txt cells_dont_use.txt cells_clock_buffers.t
 
 # The layer RC in use was fitted to an earlier routed build. The baseline
 # gives its error against an extraction of the signed-off layouts, beside
-# what a new fit of that extraction would give.
+# what a new fit of that extraction would give, and holds each value in use
+# to the new fit within the tolerance.
 handoff-baseline:
 	@$(foreach level,$(RCFIT_LEVELS),echo "extraction of $(level)" && $(call rcfit_extract,$(level),$(HANDOFF_RCFIT)) && ) true
 	@python3 scripts/fit_layer_rc.py --platform-rc $(PLATFORM_DIR)/setRC.tcl $(call rcfit_layouts,$(HANDOFF_RCFIT)) \
-		--committed flow/tech/layer_rc_fitted.tcl --table $(HANDOFF_RCFIT)/fit.txt -o $(HANDOFF_RCFIT)/refit.tcl \
+		--committed flow/tech/layer_rc_fitted.tcl --tolerance $(LAYER_RC_TOLERANCE) \
+		--table $(HANDOFF_RCFIT)/fit.txt -o $(HANDOFF_RCFIT)/refit.tcl \
 		> $(HANDOFF_RCFIT)/fit.log 2>&1 || { cat $(HANDOFF_RCFIT)/fit.log; exit 1; }
 	@python3 scripts/handoff_files.py fit --layer-rc flow/tech/layer_rc_fitted.tcl --table $(HANDOFF_RCFIT)/fit.txt
 	@$(foreach level,$(HANDOFF_LEVELS),python3 scripts/handoff_files.py fresh --layout $(BUILD)/$(level)/final/$(level).def \
-		$(TIMING_BUILD)/correlation/$(level).txt $(TIMING_BUILD)/margins/$(level).txt && ) true
+		$(TIMING_BUILD)/correlation/$(level).txt $(TIMING_BUILD)/margins/$(level).txt \
+		$(TIMING_BUILD)/margins/$(level)_derived.txt && ) true
 	@$(call handoff_files,copy) --target $@ flow/tech/tech_setup.tcl $(HANDOFF_BASELINE)/tech/tech_setup.tcl \
 		$(foreach file,$(HANDOFF_TECH_FILES),$(TECH_DIR)/$(file) $(HANDOFF_BASELINE)/tech/$(file))
 	@$(call handoff_files,copy) --target $@ flow/tech/layer_rc_fitted.tcl $(HANDOFF_BASELINE)/layer_rc/layer_rc_fitted.tcl \
@@ -168,6 +171,7 @@ handoff-baseline:
 	@$(call handoff_files,copy) --target $@ \
 		$(foreach level,$(HANDOFF_LEVELS),$(FLOW_DIR)/$(level)/settings.tcl $(HANDOFF_BASELINE)/margins/$(level)_settings.tcl \
 		$(TIMING_BUILD)/margins/$(level).txt $(HANDOFF_BASELINE)/margins/$(level).txt \
+		$(TIMING_BUILD)/margins/$(level)_derived.txt $(HANDOFF_BASELINE)/margins/$(level)_derived.txt \
 		$(TIMING_BUILD)/correlation/$(level).txt $(HANDOFF_BASELINE)/correlation/$(level).txt \
 		$(TIMING_BUILD)/correlation/$(level).csv $(HANDOFF_BASELINE)/correlation/$(level).csv)
 	@$(call handoff_files,copy) --target $@ \
@@ -194,17 +198,17 @@ check-handoff:
 check-handoff-files:
 	@failed=0; \
 	python3 scripts/handoff_files.py verify --folder $(HANDOFF_DIR) || failed=1; \
-	python3 scripts/handoff_check.py files lc_slice --config signoff/lc_slice.toml \
+	python3 scripts/handoff_check.py files lc_slice --config signoff/lc_slice.toml --define build=$(BUILD) \
 		--signoff-report $(SIGNOFF_RUN_lc_slice)/report.json --verdicts $(HANDOFF_VERDICTS) \
 		--layout $(BUILD)/lc_slice/final/lc_slice.def --gds $(call handoff_level,lc_slice)/lc_slice.gds \
 		--copy $(call handoff_pairs,lc_slice) || failed=1; \
-	python3 scripts/handoff_check.py files lc_top --config signoff/lc_top.toml \
+	python3 scripts/handoff_check.py files lc_top --config signoff/lc_top.toml --define build=$(BUILD) \
 		--signoff-report $(SIGNOFF_RUN_lc_top)/report.json --verdicts $(HANDOFF_VERDICTS) \
 		--layout $(BUILD)/lc_top/final/lc_top.def --gds $(call handoff_level,lc_top)/lc_top.gds \
-		--recorded $(call handoff_level,lc_slice)/lc_slice.gds build/lc_slice/final/lc_slice.gds \
-		$(call handoff_level,lc_slice)/lc_slice.lef build/lc_slice/pnr/views/lc_slice.lef \
+		--recorded $(call handoff_level,lc_slice)/lc_slice.gds $(BUILD)/lc_slice/final/lc_slice.gds \
+		$(call handoff_level,lc_slice)/lc_slice.lef $(BUILD)/lc_slice/pnr/views/lc_slice.lef \
 		$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_level,lc_slice)/lc_slice_$(corner).lib \
-		build/lc_slice/pnr/views/lc_slice_$(corner).lib) \
+		$(BUILD)/lc_slice/pnr/views/lc_slice_$(corner).lib) \
 		--copy $(call handoff_pairs,lc_top) || failed=1; \
 	[ $$failed = 0 ]
 

@@ -11,9 +11,10 @@ SIGNOFF_RUN_lc_top ?= $(BUILD)/signoff/lc_top
 
 .PHONY: timing-checks flat-timing clock-arrivals ir-spread ir-split correlation stage-margins test-timing \
 	flat-timing-SS flat-timing-FF correlation-lc_slice correlation-lc_top \
-	stage-margins-lc_slice stage-margins-lc_top
+	stage-margins-lc_slice stage-margins-lc_top stage-slacks-lc_slice stage-slacks-lc_top \
+	margins-derived margins-derived-lc_slice margins-derived-lc_top
 
-timing-checks: flat-timing clock-arrivals ir-spread correlation stage-margins
+timing-checks: flat-timing clock-arrivals ir-spread correlation margins-derived stage-margins
 
 # fresh_parasitics(spef, layout)
 # Parasitics extracted before the layout was last written belong to an
@@ -155,43 +156,80 @@ ir-split:
 		--cases $(foreach case,$(SPLIT_CASES),$(word 1,$(subst :, ,$(case)))=$(SPLIT_BUILD)/$(word 1,$(subst :, ,$(case)))) \
 		| tee $(SPLIT_BUILD)/parts.txt
 
+# Endpoint slack at each layout stage and on the signed-off layout
+# Each stage is timed as its own report times it: placement with ideal
+# clocks at one corner, the clock tree and global route on their estimates
+# with both corners loaded, detailed route on our extraction. The final side
+# times sign-off's database of the final layout with sign-off's parasitics,
+# one corner a session, and must repeat sign-off's worst slack. Setup is
+# read at SS on clk_core, hold at FF on every path group.
+STAGE_SLACK_BUILD := $(TIMING_BUILD)/stages
+STAGE_SLACK_CLOCK := clk_core
+STAGE_SLACK_SIDES := setup:SS hold:FF
+STAGE_SLACK_SOURCES := placement clock_tree global_route detail_route final final_ideal
+STAGE_SLACK_JOBS ?= 5
+stage_database_placement = $(BUILD)/$(1)/pnr/10_detail_place.odb
+stage_database_clock_tree = $(BUILD)/$(1)/pnr/12_clock_repair.odb
+stage_database_global_route = $(BUILD)/$(1)/pnr/14_route_repair.odb
+stage_database_detail_route = $(BUILD)/$(1)/final/$(1).odb
+stage_database_final = $(SIGNOFF_RUN_$(1))/layout/final.odb
+stage_database_final_ideal = $(stage_database_final)
+stage_spef_detail_route = $(BUILD)/$(1)/final/$(1).spef
+stage_spef_final = $(SIGNOFF_RUN_$(1))/parasitics/$(2).spef
+stage_spef_final_ideal = $(stage_spef_final)
+stage_tool_final = openroad -no_splash
+stage_tool_final_ideal = $(stage_tool_final)
+stage_block_libs_lc_top = $(SLICE_VIEWS)/lc_slice_$(1).lib
+
+# stage_slack_rule(level, source, side, corner)
+define stage_slack_rule
+$(STAGE_SLACK_BUILD)/$(1)_$(2)_$(3).csv: FORCE
+	@mkdir -p $(STAGE_SLACK_BUILD)
+	@LEVEL=$(1) SLACK_SOURCE=$(2) SIDE=$(3) CORNER=$(4) DATABASE=$(call stage_database_$(2),$(1)) \
+	SPEF_FILE=$(call stage_spef_$(2),$(1),$(4)) BLOCK_LIBS='$(call stage_block_libs_$(1),$(4))' \
+	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_TCL=$(TECH_TCL) THREADS=$(TIMING_THREADS) \
+	SDC_FILE=constraints/$(1).func.sdc SLICE_VIEWS=$(SLICE_VIEWS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	CLOCK=$(STAGE_SLACK_CLOCK) SLACK_FILE=$$@ \
+	$(or $(stage_tool_$(2)),$(PNR)) scripts/stage_slacks.tcl < /dev/null > $$(basename $$@).log 2>&1 \
+	|| { tail -n 20 $$(basename $$@).log; echo "FAIL $(2) $(3) slack of $(1)"; exit 1; }
+endef
+$(foreach level,lc_slice lc_top,$(foreach source,$(STAGE_SLACK_SOURCES),$(foreach side,$(STAGE_SLACK_SIDES),\
+	$(eval $(call stage_slack_rule,$(level),$(source),$(word 1,$(subst :, ,$(side))),$(word 2,$(subst :, ,$(side))))))))
+
+stage_slack_files = $(foreach source,$(STAGE_SLACK_SOURCES),$(foreach side,setup hold,$(STAGE_SLACK_BUILD)/$(1)_$(source)_$(side).csv))
+
+stage-slacks-lc_slice stage-slacks-lc_top: stage-slacks-%:
+	@$(call fresh_parasitics,$(SIGNOFF_RUN_$*)/parasitics/SS.spef,$(BUILD)/$*/final/$*.def)
+	@TIMEFORMAT="stage slacks of $*: %R s"; time $(MAKE) --no-print-directory -j $(STAGE_SLACK_JOBS) $(call stage_slack_files,$*)
+
 # Correlation of global-route slack with signed-off slack
 # The global-route side is the last global route, after its repair, whose
-# netlist detailed routing keeps. The router times it as the flow's own
-# report does. The final side times sign-off's database of the final layout
-# with sign-off's parasitics at the slow corner, and must repeat sign-off's
-# worst setup slack.
+# netlist detailed routing keeps.
 CORRELATION_BUILD := $(TIMING_BUILD)/correlation
-CORRELATION_STAGE ?= 14_route_repair
-CORRELATION_CLOCK := clk_core
 CORRELATION_COUNT := 1000
 CORRELATION_MEAN_LIMIT := 15
 CORRELATION_P95_LIMIT := 35
-CORRELATION_LIBS_lc_slice :=
-CORRELATION_LIBS_lc_top := $(SLICE_VIEWS)/lc_slice_SS.lib
 
 correlation: correlation-lc_slice correlation-lc_top
 
-# slack_session(level, side, tool, inputs)
-define slack_session
-LEVEL=$(1) SLACK_SOURCE=$(2) $(4) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_TCL=$(TECH_TCL) \
-THREADS=$(TIMING_THREADS) CORNER=SS SDC_FILE=constraints/$(1).func.sdc SLICE_VIEWS=$(SLICE_VIEWS) \
-LAYOUT_HOOKS=$(LAYOUT_HOOKS) CLOCK=$(CORRELATION_CLOCK) SLACK_FILE=$(CORRELATION_BUILD)/$(1)_$(2).csv \
-$(3) scripts/slack_correlation.tcl < /dev/null > $(CORRELATION_BUILD)/$(1)_$(2).log 2>&1 \
-|| { tail -n 20 $(CORRELATION_BUILD)/$(1)_$(2).log; exit 1; }
-endef
-
-correlation-lc_slice correlation-lc_top: correlation-%:
+correlation-lc_slice correlation-lc_top: correlation-%: stage-slacks-%
 	@mkdir -p $(CORRELATION_BUILD)
-	@$(call fresh_parasitics,$(SIGNOFF_RUN_$*)/parasitics/SS.spef,$(BUILD)/$*/final/$*.def)
-	@TIMEFORMAT="correlation of $*: %R s"; time { \
-	$(call slack_session,$*,global_route,$(PNR),DATABASE=$(BUILD)/$*/pnr/$(CORRELATION_STAGE).odb) && \
-	$(call slack_session,$*,final,openroad -no_splash,DATABASE=$(SIGNOFF_RUN_$*)/layout/final.odb \
-		SPEF_FILE=$(SIGNOFF_RUN_$*)/parasitics/SS.spef BLOCK_LIBS='$(CORRELATION_LIBS_$*)') && \
-	python3 scripts/slack_correlation.py $* --signoff-report $(SIGNOFF_RUN_$*)/report.json \
-		--global-route $(CORRELATION_BUILD)/$*_global_route.csv --final $(CORRELATION_BUILD)/$*_final.csv \
+	@python3 scripts/slack_correlation.py $* --signoff-report $(SIGNOFF_RUN_$*)/report.json \
+		--global-route $(STAGE_SLACK_BUILD)/$*_global_route_setup.csv --final $(STAGE_SLACK_BUILD)/$*_final_setup.csv \
 		--count $(CORRELATION_COUNT) --mean-limit $(CORRELATION_MEAN_LIMIT) --p95-limit $(CORRELATION_P95_LIMIT) \
-		--table $(CORRELATION_BUILD)/$*.csv --summary $(CORRELATION_BUILD)/$*.txt; }
+		--table $(CORRELATION_BUILD)/$*.csv --summary $(CORRELATION_BUILD)/$*.txt
+
+# Stage margins from the correlation
+# Each stage's margin must be the one that the written rule gives from how
+# far that stage's slack lies above the signed-off slack on the worst
+# endpoints of this layout.
+margins-derived: margins-derived-lc_slice margins-derived-lc_top
+
+margins-derived-lc_slice margins-derived-lc_top: margins-derived-%: stage-slacks-%
+	@mkdir -p $(TIMING_BUILD)/margins
+	@python3 scripts/derive_margins.py $* --settings $(FLOW_DIR)/$*/settings.tcl \
+		--slacks $(STAGE_SLACK_BUILD) --signoff-report $(SIGNOFF_RUN_$*)/report.json \
+		--count $(CORRELATION_COUNT) --summary $(TIMING_BUILD)/margins/$*_derived.txt
 
 # Stage margins
 # Each layout step is judged by its last stage report: placement by the
@@ -262,3 +300,7 @@ test-timing: tech
 	@$(call timing_line,stage_margins_bad,sets no setup_margin(placement))
 	@$(call timing_line,stage_margins_bad,^FAIL stage margins of case_level: global_route: hold WNS 9.7 ps at FF in 14_route_repair is under its margin of 10 ps)
 	@$(call timing_line,stage_margins_bad,^FAIL stage margins of case_level: detail_route: 17_final was made with a hold margin of 8 ps)
+	@$(call timing_case,margins_derived_bad,python3 scripts/derive_margins.py case_level --count 5 \
+		--settings $(TIMING_CASES)/margins_derived_bad/settings.tcl --slacks $(TIMING_CASES)/margins_derived_bad)
+	@$(call timing_line,margins_derived_bad,^FAIL margin derivation of case_level: setup_margin(clock_tree) is 5 ps where the rule gives 15 ps)
+	@$(call timing_line,margins_derived_bad,^FAIL margin derivation of case_level: global_route hold: 1 of the compared endpoints are not timed)

@@ -441,23 +441,25 @@ LEVEL_INDEX = {name: index for index, name in enumerate(LAYER_ORDER)}
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(LEVELS))
-    parser.add_argument("--placed", help="placed DEF (default build/LEVEL/pnr/10_detail_place.def)")
-    parser.add_argument("--floorplan", help="DEF after taps, before scan (default build/LEVEL/pnr/4_taps.def)")
+    parser.add_argument("--build", default="build", help="build folder (default build)")
+    parser.add_argument("--placed", help="placed DEF (default BUILD/LEVEL/pnr/10_detail_place.def)")
+    parser.add_argument("--floorplan", help="DEF after taps, before scan (default BUILD/LEVEL/pnr/4_taps.def)")
     parser.add_argument("--settings", help="flow settings (default flow/LEVEL/settings.tcl)")
-    parser.add_argument("--tech", default="build/tech/tech.json")
+    parser.add_argument("--tech", help="technology set-up (default BUILD/tech/tech.json)")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as the slice's abstract")
     parser.add_argument("--unstitched", action="store_true", help="scan chains are not stitched yet")
     args = parser.parse_args()
     level = args.level
-    placed = args.placed or f"build/{level}/pnr/10_detail_place.def"
-    floorplan = args.floorplan or f"build/{level}/pnr/4_taps.def"
+    placed = args.placed or f"{args.build}/{level}/pnr/10_detail_place.def"
+    floorplan = args.floorplan or f"{args.build}/{level}/pnr/4_taps.def"
+    tech_path = args.tech or f"{args.build}/tech/tech.json"
     settings_path = args.settings or f"flow/{level}/settings.tcl"
 
     try:
-        tech = json.loads(Path(args.tech).read_text())
+        tech = json.loads(Path(tech_path).read_text())
         lefs = tech["lefs"] + tech["macro_lefs"] + args.lef
         if level == "lc_top" and not args.lef:
-            lefs.append("build/lc_slice/pnr/views/lc_slice.lef")
+            lefs.append(f"{args.build}/lc_slice/pnr/views/lc_slice.lef")
         macros = read_lefs(lefs)
         settings = read_settings(settings_path)
         design = read_def(placed)

@@ -47,17 +47,6 @@ def read_settings(path):
     return margins, corners, setup_corner
 
 
-def placement_figures(path, setup_corner):
-    text = path.read_text()
-    figures = {}
-    for side, word in (("setup", "max"), ("hold", "min")):
-        found = re.search(rf"^worst slack {word} (\S+)", text, re.MULTILINE)
-        if not found:
-            raise ValueError(f"{path} has no line 'worst slack {word}'")
-        figures[(side, setup_corner)] = (float(found.group(1)), None)
-    return figures
-
-
 # Stage NN_name of LEVEL, margins of STEP
 # setup SS  WNS     47.1 ps  TNS        0.0 ps  margin  20.0 ps  MET
 def stage_reports(directory, level):
@@ -94,8 +83,7 @@ def main():
     rows = []
     try:
         margins, corners, setup_corner = read_settings(args.settings)
-        closing = {"placement": ("timing_placed",
-                                 placement_figures(args.reports / "timing_placed.rpt", setup_corner))}
+        closing = {}
         for step, stages in stage_reports(args.reports, args.level).items():
             _, stage, figures = max(stages)
             closing[step] = (stage, figures)
@@ -105,8 +93,6 @@ def main():
 
     for step in STEPS:
         expected = [("setup", setup_corner)] + [("hold", corner) for corner in corners]
-        if step == "placement":
-            expected = [("setup", setup_corner), ("hold", setup_corner)]
         if step not in closing:
             failures.append(f"{step}: no stage report")
             continue

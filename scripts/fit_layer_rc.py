@@ -138,6 +138,9 @@ def main():
     parser.add_argument("-o", "--output", required=True, help="Tcl file of set_layer_rc lines")
     parser.add_argument("--table", help="text file of the per-layer figures")
     parser.add_argument("--committed", help="layer RC in use, whose error against these layouts the table gives")
+    parser.add_argument("--tolerance", type=float,
+                        help="with --committed, the largest relative difference between a fitted layer's or cut's"
+                             " value in use and the new fit; a layer with too few nets must keep its written value")
     args = parser.parse_args()
 
     try:
@@ -204,11 +207,25 @@ def main():
         table = committed_table(args.committed, committed, committed_cuts, platform, platform_cuts,
                                 lengths, cuts, resistance, capacitance, net_counts, fit_r, fit_c, fit_via,
                                 via_used)
+        failures = []
+        if args.tolerance is not None:
+            lines, failures = fixed_point(committed, committed_cuts, fitted, fit_r, fit_c, fit_via, via_used,
+                                          args.tolerance)
+            table += "\n\n" + "\n".join(lines)
         print(table)
         if args.table:
             with open(args.table, "w") as out:
                 out.write(table + "\n")
-        return write_fit(args, sources, lengths, fitted, net_counts, fit_r, fit_c, fit_via, via_used, measured)
+                for failure in failures:
+                    out.write(f"FAIL {failure}\n")
+        status = write_fit(args, sources, lengths, fitted, net_counts, fit_r, fit_c, fit_via, via_used, measured)
+        for failure in failures:
+            print(f"FAIL layer RC in use: {failure}")
+        if failures:
+            return 1
+        if args.tolerance is not None:
+            print(f"PASS layer RC in use: every fitted value within {args.tolerance:.0%} of a new fit")
+        return status
     rows = []
     header = (f"{'layer':5} {'nets':>6} {'R platform':>11} {'R fitted':>10} {'C platform':>11} {'C fitted':>10}"
               f" {'main nets':>9} {'R resid':>8} {'C resid':>8} {'C resid platform':>16}")
@@ -288,6 +305,30 @@ def committed_table(path, committed, committed_cuts, platform, platform_cuts, le
                 f" refit R residual {relative_rms(refit_r, resistance)},"
                 f" C residual {relative_rms(refit_c, capacitance)}")
     return "\n".join(rows)
+
+
+def fixed_point(committed, committed_cuts, fitted, fit_r, fit_c, fit_via, via_used, tolerance):
+    """Each value in use against a new fit of the same layouts."""
+    lines = [f"{'value':14} {'in use':>11} {'new fit':>11} {'difference':>10}  verdict (tolerance {tolerance:.0%})"]
+    failures = []
+    values = []
+    for index, layer in enumerate(LAYERS):
+        for kind, in_use, new in (("R", committed[layer][0], fit_r[index]), ("C", committed[layer][1], fit_c[index])):
+            values.append((f"{layer}/{kind}", in_use, new, fitted[index]))
+    for index, cut in enumerate(CUTS):
+        if via_used[index]:
+            values.append((f"{cut}/R", committed_cuts.get(cut, 0.0), fit_via[index], True))
+    for name, in_use, new, is_fitted in values:
+        difference = (in_use - new) / new if new else float("inf")
+        if is_fitted:
+            verdict = "within" if abs(difference) <= tolerance else "OUTSIDE"
+        else:
+            # Too few nets: the written rule keeps the platform's value
+            verdict = "kept" if abs(difference) <= 1e-4 else "NOT KEPT"
+        lines.append(f"{name:14} {in_use:11.4e} {new:11.4e} {difference:+10.1%}  {verdict}")
+        if verdict in ("OUTSIDE", "NOT KEPT"):
+            failures.append(f"{name} in use {in_use:.4e} against {new:.4e} from a new fit ({difference:+.1%})")
+    return lines, failures
 
 
 def write_fit(args, sources, lengths, fitted, net_counts, fit_r, fit_c, fit_via, via_used, measured):

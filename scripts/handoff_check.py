@@ -369,13 +369,28 @@ def check_liberty(args):
 
 # Signed-off files
 
+def configured_files(path, defines):
+    """The [files] of a sign-off configuration, with its [vars] and the -D values filled in."""
+    with open(path, "rb") as source:
+        config = tomllib.load(source)
+    values = dict(config.get("vars", {}))
+    for define in defines:
+        name, _, value = define.partition("=")
+        if name not in values:
+            raise CheckError(f"{path} has no [vars] entry {name}")
+        values[name] = value
+
+    def expand(text):
+        return re.sub(r"\$(\w+)", lambda found: values.get(found[1], found[0]), text)
+
+    return {key: expand(value) for key, value in config.get("files", {}).items()}
+
+
 def check_files(args):
     failures = []
     lines = []
     with open(args.signoff_report) as source:
         report = json.load(source)
-    with open(args.config, "rb") as source:
-        config = tomllib.load(source)
     verdict = report.get("verdict")
     lines.append(f"sign-off of {report.get('name')}: {verdict}")
     if verdict not in args.verdicts:
@@ -383,7 +398,7 @@ def check_files(args):
     inputs = report.get("inputs", {})
 
     # Files named in the configuration, as sign-off judged them
-    named = config.get("files", {})
+    named = configured_files(args.config, args.define)
     for key in ("def", "gds"):
         if key not in named:
             raise CheckError(f"{args.config} names no [files] {key}")
@@ -416,8 +431,7 @@ def check_signed(args):
     """The layout in the build is the one that the sign-off run judged."""
     with open(args.signoff_report) as source:
         report = json.load(source)
-    with open(args.config, "rb") as source:
-        key = tomllib.load(source).get("files", {}).get("def")
+    key = configured_files(args.config, args.define).get("def")
     if key is None:
         raise CheckError(f"{args.config} names no [files] def")
     recorded = report.get("inputs", {}).get(key)
@@ -536,6 +550,7 @@ def main():
     files = commands.add_parser("files", help="hand-off files against sign-off's")
     files.add_argument("level")
     files.add_argument("--config", required=True, help="the level's sign-off configuration")
+    files.add_argument("--define", action="append", default=[], help="NAME=VALUE of a [vars] entry, as given to sign-off")
     files.add_argument("--signoff-report", required=True)
     files.add_argument("--layout", required=True, help="the final DEF, which the configuration names")
     files.add_argument("--gds", required=True, help="the hand-off GDS")
@@ -546,6 +561,7 @@ def main():
     signed = commands.add_parser("signed", help="the build's layout is the signed-off one")
     signed.add_argument("level")
     signed.add_argument("--config", required=True)
+    signed.add_argument("--define", action="append", default=[], help="NAME=VALUE of a [vars] entry")
     signed.add_argument("--signoff-report", required=True)
     signed.add_argument("--layout", required=True)
 

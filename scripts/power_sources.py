@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+from pathlib import Path
 
 
 def fail(message):
@@ -66,7 +67,9 @@ def main():
     # die. Only bumps whose pad lies wholly on the die are kept.
     centre_x = (die[0] + die[2]) / 2
     centre_y = (die[1] + die[3]) / 2
-    lines = [f"# Written by scripts/power_sources.py from {args.def_file}",
+    # The layout is named within its build folder, which may lie anywhere
+    layout = "/".join(Path(args.def_file).parts[-3:])
+    lines = [f"# Written by scripts/power_sources.py from {layout} of the build folder",
              f"# Bumps of {args.pad:g} um on a {args.pitch:g} um grid per rail, fed on the {args.layer} straps under each",
              "[power]"]
     for rail, net in enumerate(args.nets):

@@ -1,10 +1,14 @@
 include = "signoff/lc_slice.limits.toml"
 design = "designs/lc_slice.json"
 
+# The build folder; another is given with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/lc_slice/synth/lc_slice.v"
-def = "build/lc_slice/final/lc_slice.def"
-gds = "build/lc_slice/final/lc_slice.gds"
+synth = "$build/lc_slice/synth/lc_slice.v"
+def = "$build/lc_slice/final/lc_slice.def"
+gds = "$build/lc_slice/final/lc_slice.gds"
 
 [[mode]]
 name = "func"

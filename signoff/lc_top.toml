@@ -1,10 +1,14 @@
 include = ["signoff/lc_top.limits.toml", "signoff/lc_top.power.toml"]
 design = "design.json"
 
+# The build folder; another is given with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/lc_top/synth/lc_top.v"
-def = "build/lc_top/final/lc_top.def"
-gds = "build/lc_top/final/lc_top.gds"
+synth = "$build/lc_top/synth/lc_top.v"
+def = "$build/lc_top/final/lc_top.def"
+gds = "$build/lc_top/final/lc_top.gds"
 
 [[mode]]
 name = "func"
@@ -24,9 +28,9 @@ model = ["sim/fakeram7_256x32.v"]
 
 [[macro]]
 name = "lc_slice"
-lef = "build/lc_slice/pnr/views/lc_slice.lef"
-gds = "build/lc_slice/final/lc_slice.gds"
-lib = { slow = "build/lc_slice/pnr/views/lc_slice_SS.lib", typical = "build/lc_slice/pnr/views/lc_slice_TT.lib", fast = "build/lc_slice/pnr/views/lc_slice_FF.lib" }
+lef = "$build/lc_slice/pnr/views/lc_slice.lef"
+gds = "$build/lc_slice/final/lc_slice.gds"
+lib = { slow = "$build/lc_slice/pnr/views/lc_slice_SS.lib", typical = "$build/lc_slice/pnr/views/lc_slice_TT.lib", fast = "$build/lc_slice/pnr/views/lc_slice_FF.lib" }
 
 # The strap is tied off at the ASIC; its arrival is budgeted at 20%.
 [[timing.port]]

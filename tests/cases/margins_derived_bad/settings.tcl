@@ -1,0 +1,13 @@
+# Margins of a level whose clock tree stage reads optimistic
+
+set timing_corners {SS FF}
+set setup_corner SS
+
+set setup_margin(placement) 5
+set hold_margin(placement) 5
+set setup_margin(clock_tree) 5
+set hold_margin(clock_tree) 5
+set setup_margin(global_route) 5
+set hold_margin(global_route) 5
+set setup_margin(detail_route) 5
+set hold_margin(detail_route) 10
