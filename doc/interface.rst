@@ -299,6 +299,10 @@ of the factor, word 3r in bits 31:0. Coefficient j of a row (column j) lies in
 bits 24j+23 to 24j, imaginary part above the real part. The top writes zeros
 above the diagonal.
 
+The slice does not rely on that form. Every coefficient of a row, above the
+diagonal or on it and imaginary parts included, enters the exact products of
+the specification's datapath arithmetic (section "Datapath arithmetic").
+
 Word 0 is taken only while ``fw_busy`` is low, and its ``fw_addr[9:4]`` names
 the profile; the profile field of later words is ignored. Words 1 to 11 are
 taken after word 0 in any order, and words 12 to 15 are dropped. The top

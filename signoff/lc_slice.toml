@@ -28,6 +28,13 @@ model = ["sim/fakeram7_256x32.v"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
+# A second bench drives the slice's own ports, which the top neither drives
+# nor shows: factor rows of any form, and the tap between tapped samples.
+[[extra_bench]]
+top = "lc_slice_tb"
+files = ["tb/lc_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # Port budgets of the slice
 [[timing.port]]
 name = "*"
