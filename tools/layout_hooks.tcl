@@ -5,3 +5,10 @@
 proc clock_tree_options {} {
   return [list -max_skew $::clock_max_skew -max_slew $::clock_max_slew]
 }
+
+# The router's own trial route of a copy, without timing, which tells
+# whether the design routes clean where the congestion report lists a place
+# over its adjusted capacity only
+proc design_routes {report_file} {
+  return [check_routability -allow_congestion -report_file $report_file]
+}
