@@ -12,7 +12,7 @@ SIGNOFF_RUN_lc_top ?= $(BUILD)/signoff/lc_top
 .PHONY: timing-checks flat-timing clock-arrivals ir-spread ir-split correlation stage-margins test-timing \
 	flat-timing-SS flat-timing-FF correlation-lc_slice correlation-lc_top \
 	stage-margins-lc_slice stage-margins-lc_top stage-slacks-lc_slice stage-slacks-lc_top \
-	margins-derived margins-derived-lc_slice margins-derived-lc_top
+	margins-derived margins-derived-lc_slice margins-derived-lc_top correlation-split-lc_slice correlation-split-lc_top
 
 timing-checks: flat-timing clock-arrivals ir-spread correlation margins-derived stage-margins
 
@@ -219,6 +219,34 @@ correlation-lc_slice correlation-lc_top: correlation-%: stage-slacks-%
 		--count $(CORRELATION_COUNT) --mean-limit $(CORRELATION_MEAN_LIMIT) --p95-limit $(CORRELATION_P95_LIMIT) \
 		--table $(CORRELATION_BUILD)/$*.csv --summary $(CORRELATION_BUILD)/$*.txt
 
+# The correlation's difference split into clock, cell and wire, with and
+# without the fit's via resistance in the estimate, on every compared endpoint
+SPLIT_PATHS_BUILD := $(CORRELATION_BUILD)/split
+
+# split_session(level, side, tool, inputs)
+define split_session
+LEVEL=$(1) SLACK_SOURCE=$(2) $(4) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_TCL=$(TECH_TCL) \
+THREADS=$(TIMING_THREADS) CORNER=SS SDC_FILE=constraints/$(1).func.sdc SLICE_VIEWS=$(SLICE_VIEWS) \
+LAYOUT_HOOKS=$(LAYOUT_HOOKS) ENDPOINTS=$(SPLIT_PATHS_BUILD)/$(1)_endpoints.txt \
+$(3) scripts/path_split.tcl < /dev/null > $(SPLIT_PATHS_BUILD)/$(1)_$(2)$(5).log 2>&1 \
+|| { tail -n 20 $(SPLIT_PATHS_BUILD)/$(1)_$(2)$(5).log; exit 1; }
+endef
+
+correlation-split-lc_slice correlation-split-lc_top: correlation-split-%: correlation-%
+	@mkdir -p $(SPLIT_PATHS_BUILD)
+	@tail -n +2 $(CORRELATION_BUILD)/$*.csv | cut -d, -f1 > $(SPLIT_PATHS_BUILD)/$*_endpoints.txt
+	@$(call split_session,$*,global_route,$(PNR),DATABASE=$(call stage_database_global_route,$*) VIA_RC= \
+		SPLIT_FILE=$(SPLIT_PATHS_BUILD)/$*_global_route.csv,) & \
+	$(call split_session,$*,global_route,$(PNR),DATABASE=$(call stage_database_global_route,$*) VIA_RC=$(LAYER_RC_FITTED) \
+		SPLIT_FILE=$(SPLIT_PATHS_BUILD)/$*_vias.csv,_vias) & \
+	$(call split_session,$*,final,openroad -no_splash,DATABASE=$(call stage_database_final,$*) \
+		SPEF_FILE=$(call stage_spef_final,$*,SS) BLOCK_LIBS='$(call stage_block_libs_$*,SS)' \
+		SPLIT_FILE=$(SPLIT_PATHS_BUILD)/$*_final.csv,) & \
+	status=0; for job in 1 2 3; do wait -n || status=1; done; [ $$status = 0 ]
+	@python3 scripts/path_split.py $* --final $(SPLIT_PATHS_BUILD)/$*_final.csv \
+		--global-route $(SPLIT_PATHS_BUILD)/$*_global_route.csv --with-vias $(SPLIT_PATHS_BUILD)/$*_vias.csv \
+		--summary $(CORRELATION_BUILD)/$*_split.txt
+
 # Stage margins from the correlation
 # Each stage's margin must be the one that the written rule gives from how
 # far that stage's slack lies above the signed-off slack on the worst
@@ -302,5 +330,6 @@ test-timing: tech
 	@$(call timing_line,stage_margins_bad,^FAIL stage margins of case_level: detail_route: 17_final was made with a hold margin of 8 ps)
 	@$(call timing_case,margins_derived_bad,python3 scripts/derive_margins.py case_level --count 5 \
 		--settings $(TIMING_CASES)/margins_derived_bad/settings.tcl --slacks $(TIMING_CASES)/margins_derived_bad)
-	@$(call timing_line,margins_derived_bad,^FAIL margin derivation of case_level: setup_margin(clock_tree) is 5 ps where the rule gives 15 ps)
+	@$(call timing_line,margins_derived_bad,^FAIL margin derivation of case_level: setup_margin(clock_tree) is 5 ps where the rule asks for 15 ps)
+	@$(call timing_line,margins_derived_bad,^FAIL margin derivation of case_level: setup_margin(global_route) is 15 ps, two steps or more over the 5 ps)
 	@$(call timing_line,margins_derived_bad,^FAIL margin derivation of case_level: global_route hold: 1 of the compared endpoints are not timed)

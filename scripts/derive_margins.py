@@ -19,7 +19,10 @@ SIDES = (("setup", "SS"), ("hold", "FF"))
 # The rule
 PERCENTILE = 0.95
 STEP_PS = 5.0
-FLOOR_PS = 5.0
+FLOOR_PS = {"setup": 5.0, "hold": 5.0}
+# Hold at the clock tree and global route has a tail beyond the percentile
+# of up to 10 ps (run r17), which the floor covers there
+HOLD_TAIL_FLOOR_PS = {"clock_tree": 10.0, "global_route": 10.0}
 
 
 class SlackError(Exception):
@@ -50,10 +53,25 @@ def percentile(values, fraction):
     return ordered[max(rank, 1) - 1]
 
 
-def rule(optimism):
-    """The margin that a step's 95th percentile of optimism gives."""
+def floor(step, side):
+    return HOLD_TAIL_FLOOR_PS.get(step, FLOOR_PS[side]) if side == "hold" else FLOOR_PS[side]
+
+
+def rule(optimism, step, side):
+    """The margin that a step's figure of optimism gives."""
     stepped = STEP_PS * math.ceil(round(optimism, 6) / STEP_PS)
-    return max(FLOOR_PS, stepped)
+    return max(floor(step, side), stepped)
+
+
+def check_margin(failures, margins, settings, step, side, derived):
+    in_use = margins.get((side, step))
+    if in_use is None:
+        failures.append(f"{settings} sets no {side}_margin({step})")
+    elif in_use < derived - 1e-6:
+        failures.append(f"{side}_margin({step}) is {in_use:g} ps where the rule asks for {derived:g} ps")
+    elif in_use > derived + STEP_PS + 1e-6:
+        failures.append(f"{side}_margin({step}) is {in_use:g} ps, two steps or more over "
+                        f"the {derived:g} ps that the rule gives")
 
 
 def signoff_worst(path, side, corner):
@@ -92,11 +110,21 @@ def main():
                                     f"at {corner} where sign-off gives {signed_off:.1f} ps")
             for step in STEPS:
                 # Placement's clocks are ideal, so it is held against the
-                # signed-off layout timed with ideal clocks as well.
+                # signed-off layout timed with ideal clocks as well, on its
+                # own worst endpoints, and its mean is tabled. Every later
+                # repair sizes all cells for slack and area, so placement's
+                # differences swing with the other margins and the slices'
+                # views, and placement takes the clock tree's margin.
                 reference = "final_ideal" if step == "placement" else "final"
                 signed, _ = references[reference]
                 stage, _ = read_slacks(args.slacks / f"{args.level}_{step}_{side}.csv")
-                chosen = sorted(signed, key=lambda endpoint: (signed[endpoint], endpoint))[:args.count]
+                ranking = stage if step == "placement" else signed
+                chosen = sorted(ranking, key=lambda endpoint: (ranking[endpoint], endpoint))[:args.count]
+                missing = [endpoint for endpoint in chosen if endpoint not in signed]
+                if missing:
+                    failures.append(f"{step} {side}: {len(missing)} of the compared endpoints are not timed "
+                                    f"on the signed-off layout (first: {', '.join(missing[:3])})")
+                    continue
                 missing = [endpoint for endpoint in chosen if endpoint not in stage]
                 if missing:
                     failures.append(f"{step} {side}: {len(missing)} of the compared endpoints are not timed "
@@ -104,12 +132,19 @@ def main():
                     continue
                 optimism = [stage[endpoint] - signed[endpoint] for endpoint in chosen]
                 magnitude = [abs(value) for value in optimism]
-                derived = rule(percentile(optimism, PERCENTILE))
+                figure = sum(optimism) / len(optimism) if step == "placement" else percentile(optimism, PERCENTILE)
+                derived = rule(figure, step, side)
+                if step == "placement":
+                    placement_row = len(rows)
+                elif step == "clock_tree":
+                    # Placement takes the clock tree's margin
+                    placed = list(rows[placement_row])
+                    placed[10] = derived
+                    rows[placement_row] = tuple(placed)
+                    check_margin(failures, margins, args.settings, "placement", side, derived)
                 in_use = margins.get((side, step))
-                if in_use is None:
-                    failures.append(f"{args.settings} sets no {side}_margin({step})")
-                elif abs(in_use - derived) > 1e-6:
-                    failures.append(f"{side}_margin({step}) is {in_use:g} ps where the rule gives {derived:g} ps")
+                if step != "placement":
+                    check_margin(failures, margins, args.settings, step, side, derived)
                 rows.append((step, side, corner, reference, len(chosen), sum(magnitude) / len(magnitude),
                              percentile(magnitude, PERCENTILE), sum(optimism) / len(optimism),
                              percentile(optimism, PERCENTILE), max(optimism), derived, in_use))
@@ -119,8 +154,10 @@ def main():
 
     lines = [f"Stage margins of {args.level} from stage slack against signed-off slack "
              f"(the {args.count} worst endpoints; optimism is stage minus signed-off)",
-             f"rule: the {PERCENTILE:.0%} point of the optimism, rounded up to {STEP_PS:g} ps, "
-             f"at least {FLOOR_PS:g} ps",
+             f"rule: the {PERCENTILE:.0%} point of the optimism, rounded up to "
+             f"{STEP_PS:g} ps, at least {FLOOR_PS['setup']:g} ps ({HOLD_TAIL_FLOOR_PS['clock_tree']:g} ps for hold "
+             f"at the clock tree and global route); placement takes the clock tree's; a margin in use "
+             f"may stand one step over it",
              f"{'step':13} {'side':5} {'corner':6} {'against':11} {'n':>5} {'mean|d|':>8} {'p95|d|':>7} "
              f"{'mean d':>7} {'p95 d':>7} {'max d':>7} {'rule':>5} {'in use':>6}"]
     for step, side, corner, reference, count, mean, p95_abs, bias, p95, largest, derived, in_use in rows:

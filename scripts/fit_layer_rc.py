@@ -186,15 +186,23 @@ def main():
 
     # Vias are a term of their own in resistance, one per cut layer in use.
     # The extraction gives a cut no capacitance.
+    # Each net's error counts relative to its own value. Fitted on absolute
+    # error, the long nets that cross several layers set M2 and M4 alone, and
+    # their values moved by up to 10% between builds of the same RTL.
     via_used = cuts.sum(axis=0) > 0
     layer_columns = int(fitted.sum())
-    solution = nonnegative_least_squares(np.hstack([lengths[:, fitted], cuts[:, via_used]]), resistance_rest)
+    resistance_weight = 1.0 / np.maximum(resistance, 1e-9)
+    capacitance_weight = 1.0 / np.maximum(capacitance, 1e-9)
+    solution = nonnegative_least_squares(
+        np.hstack([lengths[:, fitted], cuts[:, via_used]]) * resistance_weight[:, None],
+        resistance_rest * resistance_weight)
     fit_r = platform_r.copy()
     fit_r[fitted] = solution[:layer_columns]
     fit_via = np.zeros(len(CUTS))
     fit_via[via_used] = solution[layer_columns:]
     fit_c = platform_c.copy()
-    fit_c[fitted] = nonnegative_least_squares(lengths[:, fitted], capacitance_rest)
+    fit_c[fitted] = nonnegative_least_squares(lengths[:, fitted] * capacitance_weight[:, None],
+                                              capacitance_rest * capacitance_weight)
 
     predicted_r = lengths @ fit_r + cuts @ fit_via
     predicted_c = lengths @ fit_c
@@ -339,7 +347,7 @@ def write_fit(args, sources, lengths, fitted, net_counts, fit_r, fit_c, fit_via,
     mean_c = float(weights @ fit_c / weights.sum())
 
     lines = [f"# Written by scripts/fit_layer_rc.py from {' and '.join(sources)}",
-             "# Least squares per layer against OpenRCX with the platform's rules, kohm/um and fF/um"]
+             "# Least squares of each net's relative error against OpenRCX with the platform's rules, kohm/um and fF/um"]
     for index, layer in enumerate(LAYERS):
         if not fitted[index]:
             lines.append(f"# {layer} keeps the platform's values: {net_counts[index]} nets with"
