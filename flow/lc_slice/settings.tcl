@@ -49,10 +49,12 @@ set scan_band_height 10.0
 
 # Global placement
 set place_density 0.62
+# The west edge holds the firmware, tap and configuration pins. Flops packed
+# against it took M2 at the pin column one track over (run r17).
+set pin_edge_keepout {west 1.728}
 
 # Repair
 set max_wire_length 200
-set repair_setup_margin 0
 
 # Routing layers
 set min_routing_layer M2
@@ -80,24 +82,20 @@ set clock_max_slew 60
 set late_clock_masters [list $sram_master]
 
 # Stage margins (ps)
-# Each stage repairs to its own margin and reports its slack against it. The
-# margin covers what later stages still take off the slack, as far as we know
-# it before the correlation run: the tree's wires and repair buffers after
-# the clock tree, the gap between global routes and extraction (15 ps mean,
-# 35 ps at the 95th percentile allowed) after global route, and the gap
-# between our extraction and sign-off's after detailed route. The hold margins
-# also cover the 4 to 6 ps by which flat timing reads hold inside a block
-# worse than the block alone.
-# Placement is timed with ideal clocks and estimated wires, and hold is
-# repaired only once the tree exists, so placement asks for no margin.
-set setup_margin(placement) 0
-set hold_margin(placement) 0
-set setup_margin(clock_tree) 30
-set hold_margin(clock_tree) 15
-set setup_margin(global_route) 20
+# Each stage repairs to its own margin and reports its slack against it.
+# A margin is the 95th percentile of how far the stage's slack lies above
+# the signed-off slack on the 1,000 worst endpoints of the closing run,
+# rounded up to 5 ps, at least 5 ps and 10 ps for hold at the clock tree and
+# global route. Placement, whose clocks are ideal, takes the clock tree's.
+# make margins-derived checks them against the last run (doc/flow.rst).
+set setup_margin(placement) 10
+set hold_margin(placement) 10
+set setup_margin(clock_tree) 10
+set hold_margin(clock_tree) 10
+set setup_margin(global_route) 5
 set hold_margin(global_route) 10
 set setup_margin(detail_route) 10
-set hold_margin(detail_route) 6
+set hold_margin(detail_route) 5
 
 # Global route
 # The M2 and M3 adjustments leave room for pin access under the dense
@@ -120,5 +118,5 @@ set image_width 1000
 
 # ECO
 # The last repair, on the filled layout, keeps the detailed route's margins.
-set setup_margin(eco) 10
-set hold_margin(eco) 6
+set setup_margin(eco) $setup_margin(detail_route)
+set hold_margin(eco) $hold_margin(detail_route)

@@ -108,10 +108,10 @@ set scan_band_height 10.0
 
 # Global placement
 set place_density 0.60
+set pin_edge_keepout {}
 
 # Repair
 set max_wire_length 200
-set repair_setup_margin 0
 
 # Routing layers
 set min_routing_layer M2
@@ -141,17 +141,20 @@ set clock_max_slew 60
 set late_clock_masters [list $sram_master]
 
 # Stage margins (ps)
-# The same reasoning as in the slice holds.
-# Placement is timed with ideal clocks and estimated wires, and hold is
-# repaired only once the tree exists, so placement asks for no margin.
-set setup_margin(placement) 0
-set hold_margin(placement) 0
-set setup_margin(clock_tree) 30
-set hold_margin(clock_tree) 15
-set setup_margin(global_route) 20
+# Each stage repairs to its own margin and reports its slack against it.
+# A margin is the 95th percentile of how far the stage's slack lies above
+# the signed-off slack on the 1,000 worst endpoints of the closing run,
+# rounded up to 5 ps, at least 5 ps and 10 ps for hold at the clock tree and
+# global route. Placement, whose clocks are ideal, takes the clock tree's.
+# make margins-derived checks them against the last run (doc/flow.rst).
+set setup_margin(placement) 5
+set hold_margin(placement) 10
+set setup_margin(clock_tree) 5
+set hold_margin(clock_tree) 10
+set setup_margin(global_route) 5
 set hold_margin(global_route) 10
-set setup_margin(detail_route) 10
-set hold_margin(detail_route) 6
+set setup_margin(detail_route) 20
+set hold_margin(detail_route) 5
 
 # Global route
 # M2 and M3 are cut back for pin access in the logic column. The upper
@@ -175,5 +178,5 @@ set image_width 1000
 
 # ECO
 # The last repair, on the filled layout, keeps the detailed route's margins.
-set setup_margin(eco) 10
-set hold_margin(eco) 6
+set setup_margin(eco) $setup_margin(detail_route)
+set hold_margin(eco) $hold_margin(detail_route)
