@@ -9,8 +9,17 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TECH_DIR := $(BUILD)/tech
 TECH_TCL ?= $(TECH_DIR)/tech.tcl
 
-# Sign-off reads the layouts and views of this build folder
+# Sign-off reads the layouts and views of this build folder. It records the
+# files that it judged by their path in the checkout and leaves out any
+# outside it, and the top's check of its hardened slices then finds no
+# record of their GDS. A build folder elsewhere is reached through a link.
 SIGNOFF_VARS = -D build=$(BUILD)
+
+.PHONY: check-build-folder
+check-build-folder:
+	@case "$(abspath $(BUILD))/" in "$(CURDIR)"/*) ;; \
+	*) echo "FAIL BUILD=$(BUILD) lies outside the checkout; link it from inside (ln -s $(BUILD) NAME, BUILD=NAME)"; exit 1;; \
+	esac
 
 include tools/tools.mk
 
@@ -147,7 +156,7 @@ $(TOP_POWER_SOURCES): $(BUILD)/lc_top/final/lc_top.odb scripts/power_sources.py
 # sign-off run, then the own checks. Every step runs, and make fails at the
 # end if any failed.
 .PHONY: signoff
-signoff: route-lc_slice route-lc_top $(TOP_POWER_SOURCES)
+signoff: check-build-folder route-lc_slice route-lc_top $(TOP_POWER_SOURCES)
 	@failed=""; \
 	signoff run signoff/lc_slice.toml $(SIGNOFF_VARS) --out $(BUILD)/signoff/lc_slice $(SIGNOFF_FLAGS) || failed="$$failed lc_slice"; \
 	signoff run signoff/lc_top.toml $(SIGNOFF_VARS) --out $(BUILD)/signoff/lc_top $(SIGNOFF_FLAGS) || failed="$$failed lc_top"; \

@@ -31,6 +31,7 @@ name = "lc_slice"
 lef = "$build/lc_slice/pnr/views/lc_slice.lef"
 gds = "$build/lc_slice/final/lc_slice.gds"
 lib = { slow = "$build/lc_slice/pnr/views/lc_slice_SS.lib", typical = "$build/lc_slice/pnr/views/lc_slice_TT.lib", fast = "$build/lc_slice/pnr/views/lc_slice_FF.lib" }
+report = "$build/signoff/lc_slice/report.json"
 
 # The strap is tied off at the ASIC; its arrival is budgeted at 20%.
 [[timing.port]]
