@@ -55,6 +55,7 @@ set pin_edge_keepout {west 1.728}
 
 # Repair
 set max_wire_length 200
+set keep_port_buffers 0
 
 # Routing layers
 set min_routing_layer M2

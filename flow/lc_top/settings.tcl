@@ -112,6 +112,8 @@ set pin_edge_keepout {}
 
 # Repair
 set max_wire_length 200
+# The top's port buffers are kept from the later repairs (see repair.tcl)
+set keep_port_buffers 1
 
 # Routing layers
 set min_routing_layer M2
