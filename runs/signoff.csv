@@ -4,18 +4,18 @@ lc_slice,bench_latency_cycles,8
 lc_slice,bench_samples_per_kcycle,1000
 lc_slice,bench_workload_from_ns,23728
 lc_slice,bench_workload_to_ns,33969
-lc_slice,cell_area_um2,2098.11
+lc_slice,cell_area_um2,2062.38
 lc_slice,core_area_um2,5354.24
 lc_slice,die_area_um2,5640.71
 lc_slice,excepted_endpoints,0
 lc_slice,exceptions,1
-lc_slice,hold_slack_ns,0.012432
+lc_slice,hold_slack_ns,0.008548
 lc_slice,period_ns,0.941176
-lc_slice,power_mw,20.0212
-lc_slice,setup_slack_ns,0.048001
-lc_slice,synth_cells,12198
+lc_slice,power_mw,19.9378
+lc_slice,setup_slack_ns,0.030632
+lc_slice,synth_cells,12161
 lc_slice,timed_endpoints,11627
-lc_slice,wire_length_um,67409
+lc_slice,wire_length_um,66406
 lc_slice-eco,bench_cycles,36099
 lc_slice-eco,bench_latency_cycles,8
 lc_slice-eco,bench_samples_per_kcycle,1000
@@ -38,16 +38,16 @@ lc_top,bench_latency_cycles,8
 lc_top,bench_samples_per_kcycle,1000
 lc_top,bench_workload_from_ns,23728
 lc_top,bench_workload_to_ns,33969
-lc_top,cell_area_um2,4631.23
+lc_top,cell_area_um2,4537.59
 lc_top,core_area_um2,38967.1
 lc_top,die_area_um2,40519.8
 lc_top,excepted_endpoints,352
 lc_top,exceptions,13
-lc_top,hold_slack_ns,0.010704
+lc_top,hold_slack_ns,0.008452
 lc_top,max_delays_ns,0.9
 lc_top,period_ns,0.941176
-lc_top,power_mw,111.212
-lc_top,setup_slack_ns,0.070907
-lc_top,synth_cells,20135
+lc_top,power_mw,111.233
+lc_top,setup_slack_ns,0.029987
+lc_top,synth_cells,20228
 lc_top,timed_endpoints,28800
-lc_top,wire_length_um,357423
+lc_top,wire_length_um,357655

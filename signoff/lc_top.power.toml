@@ -1,4 +1,4 @@
-# Written by scripts/power_sources.py from build/lc_top/final/lc_top.def
+# Written by scripts/power_sources.py from lc_top/final/lc_top.def of the build folder
 # Bumps of 16 um on a 50 um grid per rail, fed on the M9 straps under each
 [power]
 sources.VDD = [
