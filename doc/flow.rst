@@ -138,11 +138,12 @@ tool version and options.
      - the slice's LEF, sign-off's extraction of it, and its Liberty, in
        ``build/lc_slice/pnr/views``
 
-Placement is timed with ideal clocks at SS (``load_timing.tcl``), and the
-placed figures go to ``reports/timing_placed.rpt``. From the clock tree on,
-every stage loads SS and FF together (``load_corners.tcl``), repairs setup at
-SS and hold at both, and writes its figures against its own margins
-(``stage_report.tcl``). The detailed route, fill, ECO and final stages extract
+Global placement is timed with ideal clocks at SS (``load_timing.tcl``),
+and ``reports/timing_placed.rpt`` keeps the placed paths. From the repair
+after global placement on, every stage loads SS and FF together
+(``load_corners.tcl``), repairs setup at SS and hold at both, and writes its
+figures against its own margins (``stage_report.tcl``); placement's clocks
+are still ideal. The detailed route, fill, ECO and final stages extract
 with OpenRCX and the platform's rules, write ``NAME.spef`` and time from it.
 The final stage names its log ``17_final``.
 
@@ -288,10 +289,19 @@ differ from the router's defaults or have no default.
      - 200 um
      - 200 um
      - Longer nets get repeaters in electrical repair.
-   * - ``repair_setup_margin``
+   * - ``keep_port_buffers``
      - 0
-     - 0
-     - Placement is timed with ideal clocks, so it asks for no margin.
+     - 1
+     - The top's port buffers are marked dont_touch after placement's
+       repair. The clock tree's repair otherwise moved 475 of them up to
+       18 um inward, and the top's timing views came out up to 3.8 ps
+       optimistic at its outputs (run r18).
+   * - ``pin_edge_keepout``
+     - west, 1.728 um
+     - 
+     - A soft blockage keeps the global placer's cells off a strip along the
+       slice's west pin edge. With flops packed against it, M2 at the pin
+       column went one track over (run r17).
    * - routing layers
      - M2 to M5
      - M2 to M7
@@ -299,8 +309,9 @@ differ from the router's defaults or have no default.
 
 Two settings carry no recorded reason: the tap distance of 20 um, where the
 platform's own flow uses 25 um, and the global placement density of 0.62
-(slice) and 0.60 (top). Both were set at the first placements, and no run
-has tried other values.
+(slice) and 0.60 (top). The placer raises both to what the free area needs
+(0.68 and 0.67), so neither binds. A slice build at 0.58 was raised to the
+same 0.68 (run r17).
 
 Scan is inserted by database scripts because the router's own flow has no
 scan insertion for this kit. ``6_scan`` swaps each ``DFFHQNx*`` flop for the
@@ -317,6 +328,13 @@ unconstrained endpoint or an unclocked register, which CI relies on. After
 placement it releases the bus fences, so that the legalizer and the repairs
 can put buffers among the fenced cells, and fails on any supply pin left on
 no net.
+
+``9_repair`` times both corners with ideal clocks and repairs setup and then
+hold to the placement margins. The paths that miss hold even without skew
+(SRAM data inputs, registers next to input ports) need their buffers
+whatever tree is built, so they get them before the tree. ``10_detail_place``
+reports the placed slack against the placement margins, as the later stages
+do.
 
 Power grid
 ----------
@@ -420,10 +438,12 @@ Clock tree to final
        logic column. At the top, upper layers with 10 to 20% taken off
        overflowed a few gcells.
    * - overflow judgement
-     - any gcell whose usage passes its full capacity
-     - The router's congestion report also lists gcells that pass only their
-       adjusted capacity while tracks are free. Those are counted apart and
-       do not stop the flow.
+     - any gcell over the capacity that the congestion report gives, unless
+       the router's trial route of a copy routes clean
+     - The report's capacity is the one after the layer adjustments. In two
+       slice builds of run r17 one M2 edge read 12 tracks against 11 while
+       the trial route found free tracks there and detailed routing ended
+       clean.
    * - electrical repair on global routes
      - only where a slew, capacitance or fanout limit is broken
      - Otherwise it buffers most nets that cross the slices and crowds the
@@ -489,7 +509,13 @@ The slice's views for the top are written from its final database. The LEF
 (``abstract.tcl``) covers the occupied layers whole. The Liberty at each of
 SS, TT and FF (``timing_model.tcl``) is timed with sign-off's own extraction
 of the routed slice, which ``signoff run --only parasitics`` writes to
-``build/lc_slice/pnr/views/signoff`` in about 30 s. Clocks are propagated,
+``lc_slice/pnr/views/signoff`` under the build folder in about 30 s. Sign-off
+takes the build folder as its ``build`` variable, which the Makefile sets
+from ``BUILD`` with ``-D``, so a build in another folder times its own
+layout. The folder must lie inside the checkout (a link to anywhere serves),
+because sign-off records the files that it judged only by their path there,
+and the top's ``levels`` check looks the slice's GDS up in the slice's
+record (``report`` of its ``[[macro]]`` entry). Clocks are propagated,
 so the view carries the tree's insertion delay, and ``writing_timing_view``
 is set, which leaves the port drivers out of the constraints so that a
 driver on the clock port does not count into every arc. Each corner is
@@ -513,7 +539,8 @@ platform's rules, setting the kit's via resistance first as sign-off does,
 and records each net's centerline length on every layer
 (``scripts/fit_layer_rc.tcl``). ``scripts/fit_layer_rc.py`` then fits
 resistance and capacitance per um of M1 to M7 by non-negative least squares
-over the nets of both levels together, and writes
+of each net's relative error over the nets of both levels together, and
+writes
 ``flow/tech/layer_rc_fitted.tcl`` and the table ``build/rcfit/fit.txt``. A
 layer needs 50 nets with at least 1 um on it, or it keeps the platform's
 values.
@@ -544,111 +571,246 @@ capacitance than the routed wires.
      - 8.3 / 24.5
      - 19.3 / 22.9
 
-``make handoff`` extracts the signed-off layouts in the same way and runs
-the fit with ``--committed``, which gives in ``build/handoff/baseline`` the
-error of the values in use against that extraction, layer by layer, beside
-the values that a new fit of it would give.
+The values in use shape the layouts that a new fit reads, so they are
+brought to a fixed point: fitted from the last release's layouts, rebuilt,
+fitted again, until they agree with a fit of the layouts that they made.
+``make check-layer-rc`` extracts both routed levels, fits them with
+``--committed`` and ``--tolerance 0.05``, and fails where a fitted layer's
+resistance or capacitance, or a cut's resistance, lies more than 5% from the
+new fit, or where a layer with too few nets no longer holds the platform's
+values (M1, on which no signal net runs). ``make handoff`` applies the same
+test to the signed-off layouts, and the baseline's ``layer_rc/fit.txt``
+carries the table. Until round 9 of run r17 the fit took each net's
+absolute error, so the long nets that cross several layers set M2 and M4,
+whose capacitance then moved by up to 10% between builds. Weighted by each
+net's own value, fits of builds with widely different margins agree within
+4%, and the residual is lower (20.3% against 22.2% over all nets).
 
-The committed file feeds every later build, and a new fit reads layouts that
-the old one shaped. A re-fit is therefore done by hand, after a routed build
-whose layout changed materially:
-
-1. ``make route-lc_slice route-lc_top``, then ``make fit-layer-rc``.
-2. Read ``build/rcfit/fit.txt`` against the previous fit (nets per layer,
-   residuals) and commit ``flow/tech/layer_rc_fitted.tcl`` with its figures
-   in a run record.
-3. The new file changes the set-up's hash, so the next build redoes every
-   stage. Rebuild, sign off and run ``make correlation stage-margins``. Keep
-   the fit only if both pass.
+We take 5% for every fitted layer because it is about what separates fits of
+builds that differ only in placement. In run r17 the fitted capacitance of
+M2 to M7 moved by 1 to 5% between rounds whose margins and RC differed a
+little (M2 0.1634, 0.1655, 0.1725 fF/um on absolute error, M5 -2.7% and
++1.0% against the values in use in rounds 9 and 10 on relative error),
+while the per-net residual stays near 20% RMS, which coupling to the
+neighbours sets and no per-layer value can take out. A tighter bar would
+chase that noise round after round. The cost of 5% is small: on the
+endpoints that the correlation compares, wire delay is 10% (top) and 16%
+(slice) of the data path's delay, at most 24% (run r18), so even a 5% error
+on every layer at once would move a path by about 1% of its delay, and one
+layer alone by less. M1 holds no signal wire and keeps the platform's
+values as the fit's rule of 50 nets says. Run r17 records each round's table, and run r18 the release's.
 
 Stage margins and correlation
 -----------------------------
 
 Each layout step repairs to its own setup and hold margin and reports its
-slack against it. A margin covers what the later stages still take off the
-slack. After the clock tree that is the tree's wires and the repair buffers
-still to come, after global route the gap between global routes and
-extraction, and after detailed route the gap between our extraction and
-sign-off's.
+slack against it. A margin stands for what the later stages still take off
+the slack, so it is set from how far each stage's slack lies above the
+signed-off slack on the closing run's own layout.
+
+``make margins-derived`` times every endpoint as each stage's report times it
+(``scripts/stage_slacks.tcl``): placement on the ``10_detail_place`` database
+with ideal clocks and placement estimates, the clock tree on
+``12_clock_repair``, global route on ``14_route_repair``, each with both
+corners loaded, and detailed route on the final database with our
+extraction. It then times sign-off's database of the final layout with
+sign-off's parasitics, once with propagated and once with ideal clocks, and
+checks that the propagated side repeats sign-off's worst slack within 1 ps.
+For each step, setup is compared at SS on the 1,000 worst ``clk_core``
+endpoints by signed-off slack, and hold at FF on the 1,000 worst hold
+endpoints of any clock. The optimism of an endpoint is the stage's slack less
+the signed-off slack.
+
+The rule (``scripts/derive_margins.py``):
+
+1. A step's margin is the 95th percentile of its optimism, rounded up to a
+   multiple of 5 ps.
+2. It is at least 5 ps, and for hold at the clock tree and global route at
+   least 10 ps. Those two stages' hold differences have a tail beyond the
+   percentile (the largest lay 8 to 10 ps above it in a round of run r17),
+   while detailed route's, read on extracted wires, stayed within 2 ps of
+   it. A higher floor at detailed route would leave no room between the
+   global route's hold target and its own, and each routing dip would then
+   call the ECO stage.
+3. Placement's clocks are ideal, so it is compared with the signed-off
+   layout timed with ideal clocks too, on its own 1,000 worst endpoints, and
+   takes the clock tree's margin. Its figures are tabled but set nothing,
+   because they swing with everything downstream: every later repair sizes
+   all cells for slack and area and gives back on paths that met what
+   placement had bought, and at the top the slices' views move its worst
+   endpoints. In rounds 4, 5 and 7 of run r17 the top's mean placement
+   difference read -66, -7 and +21 ps, and over all rounds its 95th
+   percentile lay between -21 and +51 ps. The clock-tree stage is the first to see
+   the tree, and its margin covers what the tree's skew and every later step
+   take off.
+4. A margin in use stands while the closing run's rule gives it or one step
+   (5 ps) less. A higher figure raises it whatever it costs. Without that
+   band, a figure near a step edge (the top's detailed route at 15.1 and
+   11.1 ps in two rounds) would flip the margin with every rebuild.
+
+The check fails where a margin in use lies under what the rule gives or two
+steps over it, or where an endpoint is not timed at a stage. ECO margins are
+the detailed route's. ``make stage-margins`` then holds each step's closing
+report to its margin, and ``make correlation`` holds global route against the
+specification's limits of 15 ps mean absolute difference and 35 ps at the
+95th percentile.
+
+The figures of the release run (run r18, at the released margins), in ps.
+"p95" is the 95th percentile of the optimism and "largest" its maximum;
+placement is read against ideal clocks on its own worst endpoints and shows
+its mean.
 
 .. list-table::
    :header-rows: 1
 
-   * - step (settings key)
-     - setup (ps)
-     - hold (ps)
-     - report
-   * - placement
-     - 0
-     - 0
-     - ``timing_placed.rpt``, ideal clocks, estimated wires
-   * - clock tree (``clock_tree``)
-     - 30
-     - 15
-     - ``12_clock_repair.rpt``
-   * - global route (``global_route``)
-     - 20
-     - 10
-     - ``14_route_repair.rpt``
-   * - detailed route (``detail_route``)
-     - 10
-     - 6
-     - ``17_final.rpt``
-   * - ECO (``eco``)
-     - 10
-     - 6
-     - ``17_eco.rpt``
+   * - step, side
+     - lc_slice p95 (largest)
+     - rule, in use
+     - lc_top p95 (largest)
+     - rule, in use
+   * - placement, setup
+     - mean -8.8, p95 +5.2
+     - 10 (the clock tree's), 10
+     - mean -93.1, p95 -29.8
+     - 5 (the clock tree's), 5
+   * - clock tree, setup
+     - +2.9 (+4.3)
+     - 5, 10
+     - +2.1 (+14.1)
+     - 5, 5
+   * - global route, setup
+     - +4.0 (+5.6)
+     - 5, 5
+     - +3.0 (+8.5)
+     - 5, 5
+   * - detailed route, setup
+     - +7.5 (+8.8)
+     - 10, 10
+     - +12.1 (+14.6)
+     - 15, 20
+   * - placement, hold
+     - mean -2.0, p95 +0.3
+     - 10 (the clock tree's), 10
+     - mean -5.1, p95 +0.2
+     - 10 (the clock tree's), 10
+   * - clock tree, hold
+     - +2.6 (+5.1)
+     - 10, 10
+     - +2.1 (+3.8)
+     - 10, 10
+   * - global route, hold
+     - +2.6 (+6.4)
+     - 10, 10
+     - +2.8 (+4.1)
+     - 10, 10
+   * - detailed route, hold
+     - +1.8 (+2.8)
+     - 5, 5
+     - +1.9 (+2.7)
+     - 5, 5
 
-The margins were set before the correlation run, from the bound on it (15 ps
-mean absolute difference, 35 ps at the 95th percentile). ``make correlation`` then measures it on the final run. The
-router times the ``14_route_repair`` database as the flow's own report does,
-the signed-off side times sign-off's final database with sign-off's
-parasitics at SS, and the script compares setup slack on the 1,000 worst
-``clk_core`` endpoints by signed-off slack. It fails over either bound, or if its signed-off side does
-not repeat sign-off's worst slack.
+Two margins stand one step over their rule: the slice's clock-tree setup
+margin (10 against 5) and the top's detailed-route setup margin (20 against
+15). Both were set when a round's figure asked for them, the slice's
+clock tree when its scan-enable (``SE``) endpoints lost up to 30 ps of setup
+between the clock tree and global route (run r17, round 5), and both now
+stand in the band. Against release 1.1 the clock tree's setup margin fell from 30 ps
+and the global route's from 20 ps to 5 or 10 ps, which the figures support:
+neither stage reads more than 4 ps above sign-off at the 95th percentile. Hold at
+detailed route fell from 6 to 5 ps. At the top, detailed route reads 7 ps
+above sign-off on the mean, so our extraction is the least faithful stage
+there, and its margin rose from 10 to 20 ps.
+
+Every step met its margins at both levels (``make stage-margins``, run r18):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (report)
+     - lc_slice setup SS / hold FF (ps)
+     - lc_top setup SS / hold FF (ps)
+   * - placement (``10_detail_place``)
+     - +46.6 / +10.1
+     - +25.3 / +10.1
+   * - clock tree (``12_clock_repair``)
+     - +30.9 / +10.1
+     - +29.8 / +10.0
+   * - global route (``14_route_repair``)
+     - +30.5 / +10.2
+     - +21.8 / +10.4
+   * - detailed route (``17_final``)
+     - +30.6 / +9.3
+     - +26.5 / +9.4
+   * - sign-off
+     - +30.6 / +8.5
+     - +30.0 / +8.5
+
+Global route against sign-off, setup at SS on the 1,000 worst ``clk_core``
+endpoints (``make correlation``, run r18):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - lc_slice (run r15)
-     - lc_top (run r15)
-   * - mean absolute difference
-     - 2.0 ps
-     - 10.1 ps
-   * - 95th percentile
-     - 4.0 ps
-     - 15.2 ps
+     - lc_slice
+     - lc_top
+   * - mean absolute difference (limit 15 ps)
+     - 1.9 ps
+     - 3.1 ps
+   * - 95th percentile (limit 35 ps)
+     - 4.1 ps
+     - 8.6 ps
    * - mean difference, global route minus signed-off
-     - +1.9 ps
-     - -10.0 ps
-   * - setup at SS: clock repair, route repair, final, sign-off
-     - +45.7, +49.3, +46.9, +48.0 ps
-     - +56.1, +54.0, +67.1, +70.9 ps
-   * - hold at FF: clock repair, route repair, final, sign-off
-     - +15.0, +13.7, +13.6, +12.4 ps
-     - +16.0, +14.7, +13.3, +10.7 ps
+     - +1.3 ps
+     - -1.8 ps
 
-At the slice the global route's setup slack is within 2 ps of sign-off's on
-the mean. At the top it reads 10 ps pessimistic on the mean, and the
-global-route margin of 20 ps still covers the 95th percentile of the
-difference (15.2 ps). In run r12, before the slice's views were timed from
-sign-off's extraction, the top read 4.0 and 10.5 ps. The clock-tree margin
-adds 10 ps for the tree's wires and buffers. Hold lost at most 5.3 ps
-between the clock repair and sign-off, 4.0 ps between the route repair and
-sign-off and 2.6 ps between the final stage and sign-off, and flat timing
-read the same +10.7 ps at FF as the top alone (run r15). Each hold margin
-(15, 10 and 6 ps) covers the loss from its stage with room left.
+In release 1.1 the top's global route read 10.0 ps pessimistic on the mean
+(10.1 and 15.2 ps), and now 1.8 ps. In run r17 the relative layer-RC fit
+alone took its mean absolute difference from 7.8 to 2.9 ps (rounds 8 and 9).
+``make correlation-split-lc_top`` splits what remains on the 1,000 endpoints
+(ps, each part what it adds to global route minus signed-off, run r18):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - slack
+     - clock
+     - cell
+     - wire
+   * - lc_top, vias at zero (the estimate in use)
+     - -1.8
+     - -3.5
+     - -5.4
+     - +7.2
+   * - lc_top, with the fit's via resistance
+     - -10.8
+     - -5.4
+     - -5.0
+     - -0.5
+   * - lc_slice, vias at zero
+     - +1.3
+     - -2.9
+     - -4.8
+     - +9.0
+
+The estimate's wires are 7 to 9 ps faster than the extracted ones on the
+mean, and most of that is the vias' resistance, which the estimate leaves
+out: with the fit's via resistance the wire part falls to -0.5 ps at the
+top. Cells read 5 ps slower and the clock 3 to 4 ps worse at global route,
+which the missing via resistance happens to offset. Setting the vias would
+leave the top 10.8 ps pessimistic, so the estimate keeps them at zero. The
+worst single endpoints are pins of the slices (``lnk_tag``, ``scan_in``,
+-30 to -19 ps), where cells read up to 25 ps slower at global route, and
+the router's timer counts the port budget from another reference register
+than sign-off's.
 
 ``make stage-margins`` reads the closing report of each step but the ECO,
 which reports against its own margins, and the margins in the level's
-settings, and fails where a figure is under its margin or a report was made with a margin other than the settings' own. In run r09 the
-top's clock-repair hold at FF read 14.9 ps against 15, because the repair
-stopped at 15.0 ps by its own timing and legalization then took 0.1 ps.
-``12_clock_repair`` now times the legalized placement after each round of
-hold repair and repeats with the target 1 ps higher while it misses. In run
-r15 the top needed the second round (14.91 ps, then 16.00 ps), and every
-stage of both levels met its margins.
+settings, and fails where a figure is under its margin or a report was made
+with a margin other than the settings' own. ``12_clock_repair`` times the
+legalized placement after each round of hold repair and repeats with the
+target 1 ps higher while it misses (run r09).
 
 Own checks
 ----------
@@ -709,10 +871,17 @@ checks: ``final-checks`` and ``timing-checks`` on the final layouts, and
        among pins, vias, straps and mesh.
    * - correlation
      - ``correlation``
+     - As above. ``correlation-split-LEVEL`` splits the difference into
+       clock, cell and wire (a diagnostic, not a check).
+   * - margin derivation
+     - ``margins-derived``
      - As above.
    * - stage margins
      - ``stage-margins``
      - As above.
+   * - layer RC
+     - ``check-layer-rc``, and in ``make handoff``
+     - As above. Not part of ``make signoff``.
 
 Every check has a bad case that it must fail with a named message
 (``make test-checks test-timing test-rcfit`` and
@@ -721,13 +890,14 @@ Every check has a bad case that it must fail with a named message
 Run times
 ---------
 
-The figures below are from the closing run (run r15), on 8 router threads,
-read from the times at which each stage's log was last written. The first
-stage's start is not recorded. The layout of both levels takes about two
-minutes, and sign-off's extraction of the slice for its views 33 s. The
-whole ``make signoff`` took 24 min 15 s, almost all of it in the two
-sign-off runs (about 4 min 12 s for the slice and 8 min 47 s for the top,
-to their last check) and the own checks.
+The figures below are from the release run (run r18), on 8 router threads,
+read from the times at which each stage's database was last written. The
+first stage's start is not recorded. The layout of both levels takes about
+two minutes, and sign-off's extraction of the slice for its views about
+30 s. The whole ``make signoff`` took 22 min 58 s, almost all of it in the
+two sign-off runs (about 4 min for the slice and 8 min for the top) and the
+own checks (7 min 30 s, of which the stage slack sessions take about 1 min a
+run of both levels).
 
 .. list-table::
    :header-rows: 1
@@ -736,14 +906,14 @@ to their last check) and the own checks.
      - lc_slice (s)
      - lc_top (s)
    * - ``2_pins``
-     - 0.4
+     - 0.3
      - 1.0
    * - ``3_macros``
      - 0.1
      - 0.1
    * - ``4_taps``
      - 0.1
-     - 0.2
+     - 0.1
    * - ``5_power``
      - 0.2
      - 0.4
@@ -751,43 +921,43 @@ to their last check) and the own checks.
      - 0.1
      - 0.2
    * - ``7_global_place``
-     - 2.3
-     - 4.5
-   * - ``8_scan_stitch``
-     - 0.1
-     - 0.2
-   * - ``9_repair``
-     - 2.1
-     - 3.2
-   * - ``10_detail_place``
-     - 0.5
-     - 0.9
-   * - ``11_clock_tree``
-     - 1.9
-     - 3.4
-   * - ``12_clock_repair``
-     - 3.6
-     - 8.1
-   * - ``13_global_route``
-     - 1.4
-     - 3.1
-   * - ``14_route_repair``
      - 2.5
      - 5.3
-   * - ``15_detail_route``
-     - 3.2
-     - 7.2
-   * - ``16_fill``
-     - 1.5
-     - 2.9
-   * - ``17_eco``
+   * - ``8_scan_stitch``
+     - 0.2
+     - 0.2
+   * - ``9_repair``
+     - 3.3
+     - 5.6
+   * - ``10_detail_place``
      - 1.1
+     - 1.8
+   * - ``11_clock_tree``
+     - 2.1
+     - 4.6
+   * - ``12_clock_repair``
+     - 4.4
+     - 10.2
+   * - ``13_global_route``
+     - 1.3
+     - 3.0
+   * - ``14_route_repair``
+     - 2.9
+     - 5.5
+   * - ``15_detail_route``
+     - 3.6
+     - 7.5
+   * - ``16_fill``
+     - 1.7
+     - 3.6
+   * - ``17_eco``
+     - 1.6
      - 2.4
    * - final
-     - 1.7
-     - 3.0
+     - 2.0
+     - 3.4
    * - GDS merge
-     - 2.8
-     - 24.2
+     - 4.4
+     - 27.5
 
 The ECO stage's own sign-off took 3 min 29 s (run r10).

@@ -104,7 +104,7 @@ Insertion delay from each clock pin to the registers. The slice's figures
 are its Liberty's clock-tree path arcs, earliest to latest at 40 ps input
 transition; the top's are sign-off's mean clock arrival at the registers of
 each clock, with the slices' registers included for ``clk_core`` (ps, run
-r16):
+r18):
 
 .. list-table::
    :header-rows: 1
@@ -114,21 +114,21 @@ r16):
      - TT
      - FF
    * - ``lc_slice``, ``clk_core``
-     - 135.2 to 152.6
-     - 102.0 to 118.0
-     - 82.9 to 98.3
+     - 133.0 to 155.1
+     - 101.1 to 118.3
+     - 82.1 to 97.8
    * - ``lc_top``, ``clk_core``
-     - 266.7
-     - 199.8
-     - 162.0
+     - 258.9
+     - 191.9
+     - 154.1
    * - ``lc_top``, ``clk_bus``
-     - 172.4
-     - 132.2
-     - 109.3
+     - 176.8
+     - 134.4
+     - 110.8
    * - ``lc_top``, ``clk_reg``
-     - 65.1
-     - 48.1
-     - 38.4
+     - 61.6
+     - 45.7
+     - 36.7
 
 The neighbour bus needs care at the chip level. Each block meets 450 ps of
 outside delay on ``nbr_in`` and on ``nbr_out``, but the two budgets of an
@@ -409,8 +409,8 @@ covered them.
 Figures of the release run
 --------------------------
 
-The release run (run r16) gave the same figures as the closing run (run
-r15), whose layouts it repeats.
+The figures come from the release run (run r18). A second build of the
+same commit in another build folder gave the same layouts and figures.
 
 .. list-table::
    :header-rows: 1
@@ -419,32 +419,32 @@ r15), whose layouts it repeats.
      - lc_slice
      - lc_top
    * - setup slack, func, SS
-     - +48.0 ps
-     - +70.9 ps
+     - +30.6 ps
+     - +30.0 ps
    * - hold slack, func, FF
-     - +12.4 ps
-     - +10.7 ps
+     - +8.5 ps
+     - +8.5 ps
    * - setup slack, shift, SS
-     - +4,435 ps
-     - +680 ps
+     - +4,405 ps
+     - +643 ps
    * - flat timing, top with its slices in place
      - 
-     - setup +51.9 ps (SS), hold +10.7 ps (FF)
+     - setup +30.0 ps (SS), hold +8.5 ps (FF)
    * - ``clk_core`` arrival spread over all registers
-     - 8.1 ps (SS), 11.6 ps (FF)
-     - 25.3 ps (SS), 15.4 ps (FF)
+     - 8.5 ps (SS), 7.5 ps (FF)
+     - 26.6 ps (SS), 13.0 ps (FF)
    * - power on the workload, TT (estimate)
-     - 20.0 mW
+     - 19.9 mW
      - 111.2 mW, slices included
    * - current per rail at 0.7 V (estimate)
-     - 28.6 mA
+     - 28.5 mA
      - 159 mA
    * - static drop, sign-off (estimate)
-     - 0.154% VDD, 0.157% VSS
-     - 1.261% VDD, 1.153% VSS
+     - 0.143% VDD, 0.151% VSS
+     - 1.256% VDD, 1.153% VSS
    * - static drop, own check with the slices' current spread (estimate)
      - 
-     - 0.612% VDD, 0.668% VSS
+     - 0.591% VDD, 0.743% VSS
 
 Not signed off or only estimated
 --------------------------------
@@ -452,11 +452,11 @@ Not signed off or only estimated
 - Everything that rests on the SRAMs' typical-only views, as above.
 - The top's sign-off reads the slices through their Liberty views, which
   are timed from sign-off's extraction and agree with the slice's layout
-  within 2 ps at its ports (``make check-handoff``, run r16). Flat timing of
-  both netlists covers the rest (+51.9 ps setup at SS, +10.7 ps hold at FF).
+  within 2 ps at its ports (``make check-handoff``, run r18). Flat timing of
+  both netlists covers the rest (+30.0 ps setup at SS, +8.5 ps hold at FF).
 - Power and current come from one workload of the testbench at TT.
 - DRC runs on a sample of windows at each level (36 of 63 in the slice, 84 of
-  420 in the top), with four further draws at each level (run r16).
+  420 in the top), with four further draws at each level (run r18).
 - Hold at FF is thin at both levels (the release figures above).
 - The four-state reset check covers the control outputs only.
 - Scan covers shift only, with no capture mode and no patterns.

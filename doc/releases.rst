@@ -1,6 +1,86 @@
 Releases
 ========
 
+1.2
+---
+
+Release 1.2 replaces 1.1 for chip integration and as the flow group's
+baseline. It changes no RTL (still frozen at 65223b1). Its layer RC and
+stage margins come from the layouts that they make:
+
+- The layer RC is fitted on each net's relative error and stands at a fixed
+  point: every fitted value lies within 5% of a fit of the release layouts,
+  which ``make check-layer-rc`` and the hand-off baseline check (run r17).
+- Every stage margin is set by one rule from how far that stage's slack lies
+  above the signed-off slack on the release run's own layout, and
+  ``make margins-derived`` checks them (doc/flow.rst, "Stage margins and
+  correlation"). Most margins fell: the clock tree's setup margin from 30 to
+  10 ps (slice) and 5 ps (top), for example, and hold at detailed route from
+  6 to 5 ps, while placement now carries the clock tree's margins and
+  repairs hold with ideal clocks.
+- The top's port buffers are held beside their ports after placement, which
+  keeps its timing views within 0.65 ps of its layout.
+- Sign-off takes the build folder as a variable, so a build in another
+  folder inside the checkout (or linked from it) times the slice's views
+  from its own layout and finds the slice's own run.
+- A testbench of the slice on its own ports catches four mutants that the
+  top's bench cannot see.
+
+The release run (run r18) rebuilt both levels from a clean clone of commit
+2a3a4e8 with an empty build folder and an empty home folder, signed them
+off and recorded the figures, built and checked the hand-off views, ran
+sign-off with ``--release`` at each level and four further DRC draws::
+
+    make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8
+    make handoff
+    make check-handoff
+    signoff run signoff/lc_slice.toml -D build=build --release --out build/signoff/release-lc_slice
+    signoff run signoff/lc_top.toml -D build=build --release --out build/signoff/release-lc_top
+    signoff run signoff/LEVEL.toml -D build=build --only drc --seed N --out build/signoff/drc-seedN-LEVEL
+
+Both levels ended SIGNOFF PASS in ``make signoff``, whose own checks all
+passed, and again with ``--release``, with ``signoff/pending`` empty. A
+second clean clone built with ``BUILD`` in another folder gave the same
+layouts and figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lc_slice
+     - lc_top
+   * - setup slack, func, SS
+     - +30.6 ps (1.1: +48.0)
+     - +30.0 ps (1.1: +70.9)
+   * - hold slack, func, FF
+     - +8.5 ps (1.1: +12.4)
+     - +8.5 ps (1.1: +10.7)
+   * - flat timing, both levels
+     - 
+     - setup +30.0 ps (SS), hold +8.5 ps (FF)
+   * - global route against sign-off, mean / 95th percentile
+     - 1.9 / 4.1 ps
+     - 3.1 / 8.6 ps (1.1: 10.1 / 15.2)
+   * - static drop, VDD / VSS (estimate)
+     - 0.143% / 0.151%
+     - 1.256% / 1.153%
+   * - power on the workload, TT (estimate)
+     - 19.9 mW
+     - 111.2 mW, slices included
+   * - placed cells
+     - 13,351 (1.1: 13,740)
+     - 31,231 of its own (1.1: 33,391), 84,635 in all
+   * - SLVT share
+     - 9.3%
+     - 4.6%
+
+The lower margins cost slack and gave back cells: the slice's setup slack
+fell by 17 ps and its hold by 4 ps, the top's setup by 41 ps and its hold
+by 2 ps, and the die holds 3,716 fewer placed cells. Hold at FF is thinner
+than in 1.1 at both levels. The top's port buffers are now held beside
+their ports after placement, which keeps its timing views within 0.65 ps of
+its layout.
+
 1.1
 ---
 

@@ -18,90 +18,116 @@ pictures of both levels after routing.
 
 ## Status
 
-Release 1.1. Both levels are **signed off**: the release run (run r16) on a
-clean clone of commit cf7ba71 with an empty build folder ended SIGNOFF PASS
-for `lc_slice` and `lc_top` with the locked limits, in `make signoff` and
-with `--release`, every own check passed, and `signoff/pending` is empty.
-`make handoff` builds every view and `make check-handoff` passes every check,
-the slice's timing views included. The release run repeats the layouts and
-figures of the closing run at commit 6c1ad81 (run r15, 24 minutes on 8
-router threads). Release 1.1 differs from 1.0 (run r13) in the slice's
-views, now timed from sign-off's extraction, in the slice's budget for the
-scan enable (2% to 70% of the period), and in a baseline that `make handoff`
-builds without outside files (`doc/releases.rst`). The RTL is frozen at
-commit 65223b1. Later commits change documents only. Figures that rest on
-the SRAMs' typical-only views are estimates.
+Release 1.2. Both levels are **signed off**: the release run (run r18) on a
+clean clone of commit 2a3a4e8 with an empty build folder ended SIGNOFF PASS
+for `lc_slice` and `lc_top` with the locked limits, in `make signoff` (23
+minutes on 8 router threads) and with `--release`, every own check passed,
+and `signoff/pending` is empty. `make handoff` builds every view and
+`make check-handoff` passes every check. Release 1.2 differs from 1.1 (run
+r16) in its layer RC, now at a fixed point with the layouts that it makes,
+in stage margins set by one rule from the release run's own correlation
+(run r17), in the top's port buffers, held beside their ports after
+placement, in sign-off's build folder, which `BUILD` now sets, and in a
+testbench of the slice on its own ports (`doc/releases.rst`). The RTL is
+frozen at commit 65223b1. Later commits change documents and run records
+only. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | target | limit | lc_slice | lc_top | run |
 |---|---|---|---|---|
-| core clock, setup at SS, func | 941.176 ps, slack >= 0 | +48.0 ps | +70.9 ps | r15, r16, sign-off, extracted, 5% derates |
-| hold at FF, func | slack >= 0 | +12.4 ps | +10.7 ps | r15, sign-off |
-| scan shift at 100 MHz, setup at SS | slack >= 0 | +4,435 ps | +680 ps | r15, sign-off |
-| flat timing across both levels | slack >= 0 | | setup +51.9 ps (SS), hold +10.7 ps (FF) | r15, own check |
-| throughput | 1000 samples per 1000 cycles | 1000 | 1000 | r15, testbench workload |
-| latency, link sum to impaired sample | at most 8 cycles | 8 | 8 | r15, testbench workload |
-| cells, synthesized | planned 12,200 and 20,200 (first estimated 26,000 and 13,000) | 12,194 | 20,128 of its own; 68,904 in all | r15, sign-off size |
-| cells, placed | about 117,000 in all (first estimate) | 13,740 | 33,391 of its own; 88,351 in all | r15 |
-| SRAMs | 14 | 3 (256x32) | 2 (256x128); 14 in all | r15 |
-| die area | 5,641 and 40,520 um2 | 5,640.7 um2 (67.392 x 83.700 um) | 40,519.8 um2 (203.904 x 198.720 um) | r15, sign-off goals |
-| floorplan | near-square, 2x2, 54% at start, channels at most 12 um | 53.7% at the floorplan | aspect 1.026; channels 11.66 and 11.34 um | r15, floorplan check |
-| routing layers | M1-M5; M1-M7 with M8-M9 for power | M2-M5 | M2-M7, supply to M9 | r15, sign-off |
-| static IR drop (estimate) | 2% per rail, shared 0.3% and 1.7% | 0.154% VDD, 0.157% VSS | 1.261% VDD, 1.153% VSS by sign-off; 0.612% and 0.668% by `make ir-spread` | r15 (grid of run r11) |
-| SLVT share of placed cells | at most 28% | 12.1% | 3.8% | r15, own check |
-| DRC and LVS | no error beyond a stock block's | pass | pass | r15, sign-off (DRC on sampled windows, see below) |
-| global route against signed-off slack | mean 15 ps, 95th percentile 35 ps | 2.0 and 4.0 ps | 10.1 and 15.2 ps | r15, own check, 1,000 worst clk_core endpoints |
-| stage margins | each stage's written margin | all met | all met | r15, own check |
-| line and branch coverage | at least 90% | 99.1% and 98.5% | 99.6% and 99.2% | r15, sign-off |
-| mutants caught, all and control | 85% and 70% | 93.3% and 85% | 100% and 95% | r15, sign-off |
-| power on the workload at TT (estimate) | | 20.0 mW | 111.2 mW, slices included | r15, sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | r15; r16 with `--release` |
+| core clock, setup at SS, func | 941.176 ps, slack >= 0 | +30.6 ps | +30.0 ps | r18, sign-off, extracted, 5% derates |
+| hold at FF, func | slack >= 0 | +8.5 ps | +8.5 ps | r18, sign-off |
+| scan shift at 100 MHz, setup at SS | slack >= 0 | +4,405 ps | +643 ps | r18, sign-off |
+| flat timing across both levels | slack >= 0 | | setup +30.0 ps (SS), hold +8.5 ps (FF) | r18, own check |
+| throughput | 1000 samples per 1000 cycles | 1000 | 1000 | r18, testbench workload |
+| latency, link sum to impaired sample | at most 8 cycles | 8 | 8 | r18, testbench workload |
+| cells, synthesized | planned 12,200 and 20,200 (first estimated 26,000 and 13,000) | 12,161 | 20,228 of its own; 68,849 in all | r18, sign-off size |
+| cells, placed | about 117,000 in all (first estimate) | 13,351 | 31,231 of its own; 84,635 in all | r18 |
+| SRAMs | 14 | 3 (256x32) | 2 (256x128); 14 in all | r18 |
+| die area | 5,641 and 40,520 um2 | 5,640.7 um2 (67.392 x 83.700 um) | 40,519.8 um2 (203.904 x 198.720 um) | r18, sign-off goals |
+| floorplan | near-square, 2x2, 54% at start, channels at most 12 um | 53.7% at the floorplan | aspect 1.026; channels 11.66 and 11.34 um | r18, floorplan check |
+| routing layers | M1-M5; M1-M7 with M8-M9 for power | M2-M5 | M2-M7, supply to M9 | r18, sign-off |
+| static IR drop (estimate) | 2% per rail, shared 0.3% and 1.7% | 0.143% VDD, 0.151% VSS | 1.256% VDD, 1.153% VSS by sign-off; 0.591% and 0.743% by `make ir-spread` | r18 (grid of run r11) |
+| SLVT share of placed cells | at most 28% | 9.3% | 4.6% | r18, own check |
+| DRC and LVS | no error beyond a stock block's | pass | pass | r18, sign-off (DRC on sampled windows, see below) |
+| layer RC against a fit of the release layouts | within 5% per fitted layer (own tolerance) | largest 1.4% (M4 capacitance), both levels fitted together | | r18, `make handoff` |
+| global route against signed-off slack | mean 15 ps, 95th percentile 35 ps | 1.9 and 4.1 ps | 3.1 and 8.6 ps | r18, own check, 1,000 worst clk_core endpoints |
+| stage margins | set from the run's own correlation, and met | derived and met | derived and met | r18, `make margins-derived stage-margins` |
+| line and branch coverage | at least 90% | 99.1% and 98.5% | 99.6% and 99.2% | r18, sign-off |
+| mutants caught, all and control | 85% and 70% | 100% and 95% (93.3% and 85% at `--release`, top bench only) | 100% and 95% | r18, sign-off |
+| power on the workload at TT (estimate) | | 19.9 mW | 111.2 mW, slices included | r18, sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | r18, also with `--release` |
 
 Closed: both levels signed off from a clean build with the flow as
-delivered; the hand-off views of both levels, each passing its check, with
-the slice's Liberty timed from sign-off's extraction (runs r14 and r15); the
-top's drop under sign-off's model of a hardened slice, met by pairing the M6
-and M8 straps on the slice rows' pin middles and doubling the M7 and M9
-straps (run r11, from 2.84% to 1.26%); the stage margins at every stage of
-both levels; the scripted ECO stage, shown repairing a slice that misses
-hold and signed off against its frozen start (run r10); the layer RC fitted
-to extraction (run r08); coverage and mutants in CI.
+delivered, in the default build folder and in another (run r18); the layer
+RC at a fixed point with the release layouts and every stage margin derived
+from the release run's correlation and met at both levels (runs r17 and
+r18); the hand-off views of both levels, each passing its check, with the
+slice's Liberty timed from sign-off's extraction (runs r14, r15 and r18);
+the top's drop under sign-off's model of a hardened slice, met by pairing
+the M6 and M8 straps on the slice rows' pin middles and doubling the M7 and
+M9 straps (run r11, from 2.84% to 1.26%); the scripted ECO stage, shown
+repairing a slice that misses hold and signed off against its frozen start
+(runs r10 and r18); coverage and mutants in CI.
 
 Open and known weaknesses:
 
-- The layer RC in use was fitted in run r08, before the top's M6 and M8
-  strap pairs. Against the release layouts its overall error equals a new
-  fit's (22.2% in capacitance), but its M6 capacitance is 32% above a new
-  fit's, and nets that run mostly on M6 read 40.6% of error against 20.2%
-  (run r15). It was not fitted again.
-- The top's global route now reads setup 10 ps more pessimistic than
-  sign-off on average (10.1 ps mean absolute difference, 15.2 ps at the 95th
-  percentile, against 4.0 and 10.5 ps in release 1.0); both are inside the
-  limits of 15 and 35 ps (run r15).
-- The slice's views are timed from `signoff run --only parasitics`, which
-  reads the layout that `signoff/lc_slice.toml` names under `build/`. The
-  top can therefore be built only in the default build folder; the ECO
-  demonstration, which builds a slice alone elsewhere, makes no views.
+- The ECO stage did not serve the top when asked for hold. In a round of
+  run r17 whose detailed-route hold margin was 10 ps, the top's filled
+  layout read 9.76 ps at FF; the stage's hold repair inserted 1,049 hold
+  buffers for 3 endpoints and left a resized port buffer off the rows
+  (DPL-0033). The released margins leave the ECO stage idle at both levels,
+  and the stage is shown working only on the slice (run r10 and the ECO
+  demonstration of run r18).
+- Placement takes the clock tree's margins instead of margins from its own
+  figures, which swung by tens of ps between rounds with the other margins
+  and the slices' views (run r17). The hold floor of 10 ps at the clock
+  tree and global route rests on the tails of one round of run r17.
+- Where the router's congestion report lists a gcell over the capacity that
+  it gives, which is the capacity after the layer adjustments, the flow goes
+  on only if the router's trial route of a copy finds that the design routes
+  clean. It did so twice for a single M2 edge of the slice in run r17; the
+  release layouts did not need it.
+- The top's port buffers are held from every repair after placement
+  (`keep_port_buffers`), so the clock tree, route and ECO stages cannot
+  resize them; the slice's are not held, and its views passed without it.
+- The build folder must lie inside the checkout, or be reached through a
+  link there: sign-off records the files that it judged only by their path
+  in the checkout, and the top's check of its slices finds no record of a
+  GDS outside it (run r18). `make signoff` refuses such a `BUILD`.
 - DRC runs on a sample of 10 um windows at each level (36 of the slice's 63,
   84 of the top's 420); four further draws with `--seed` at each level are
-  listed in run r16. Windows that no draw took are not checked.
+  listed in run r18. Windows that no draw took are not checked.
 - The SRAMs have typical-only timing views and no layout, so SRAM paths,
   SRAM power and the drop are estimates, and their layout must come from
   elsewhere before a chip-level DRC or LVS.
-- Mutants that survive, each in logic that no port of `lc_top` shows: the
-  tap data held while `tap_valid` is low (slice mutants 10, 91 and 93; the
-  estimator samples the tap only when it is valid), a Booth sign bit of the
-  imaginary part of column 3 (mutant 27; the diagonal of every factor is
-  real, so that coefficient is always zero), bit 6 of the tap's frame counter
-  (mutant 95; with that bit inverted at every count, the count after k frames
-  differs from k only in bit 6 and only for odd k, so the frames whose low
-  bits are zero, the tapped ones, stay the same at every decimation), and the
-  estimator's `!abort` on `difference_valid` (top control mutant 91; an
-  aborted compare leaves the COMPARE state, and the pass flag is set afresh
-  at the next compare start).
+- Mutants that survive, each with no effect at any port:
+  - bit 6 of the tap's frame counter (slice control mutant 95). With that
+    bit inverted at every count, the counter reads k after an even number k
+    of frames, and k with bit 6 inverted after an odd number, wrap at 128
+    included. An odd count has bit 0 set, so it fails the tap test at every
+    decimation of 1 or more and passes it at 0, exactly as the true count
+    does. The counter feeds nothing else, so the same frames are tapped at
+    every decimation.
+  - the estimator's `!abort` on `difference_valid` (top control mutant 91).
+    The mutant raises `difference_valid` one cycle after an abort that meets
+    a running compare. By then the abort has sent the estimator to SCAN, so
+    `compare_end` cannot fire, and the only change is one extra update of
+    `all_pass`. That flag is read only at a compare end, and every compare
+    start sets it again first.
+- Slice mutants 10, 27, 91 and 93 are caught only by the slice's own
+  testbench (`tb/lc_slice_tb.sv`), which sign-off leaves out at a release.
+  The top's testbench cannot see the tap between tapped samples (10, 91,
+  93), and it never writes a nonzero imaginary coefficient in column 3,
+  because the top's factors are lower-triangular with a real diagonal (27).
+  A release run therefore still reads 93.3% of all and 85% of control
+  mutants at the slice. The slice's testbench runs under coverage and
+  mutants only, not in sign-off's bench or gate-level groups, and checks one
+  slice alone; nothing checks the four slice instances inside `lc_top`.
 - The four-state reset check shows `imp*_valid`, `reg_ack`, `reg_err` and
   `nbr_out` known after each reset; the data outputs are not checked.
-- Fast-corner hold is thin: +12.4 ps in the slice alone, +10.7 ps at the top
-  and in flat timing.
+- Fast-corner hold is thin, and thinner than in release 1.1 since the
+  margins follow the correlation: +8.5 ps in the slice alone, at the top
+  and in flat timing (run r18).
 - The bus budgets of two abutted blocks (450 ps outside delay each way) are
   not a split of one period: the chip must time the abutted `nbr_out` to
   `nbr_in` path with both blocks' views (see the integration notes).
@@ -117,7 +143,7 @@ Open and known weaknesses:
 | `rtl/` | Verilog of the slice, the top and their common wrappers |
 | `sim/` | plain-write simulation models of the two SRAMs |
 | `model/` | bit-exact Python reference model and the inverse-CDF table generator |
-| `tb/` | self-checking testbench of `lc_top` |
+| `tb/` | self-checking testbenches of `lc_top` and of `lc_slice` on its own ports |
 | `tests/` | model tests, unit benches, test inputs (`cases/`) |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | technology set-up and the layout stages |
@@ -150,10 +176,17 @@ rebuilds both levels from the RTL to GDS, runs the whole sign-off of each
 level (`build/signoff/lc_slice`, then `build/signoff/lc_top`), and then the
 project's own checks on the final layouts: scan shift, four-state reset,
 SLVT share, floorplan, flat timing, clock arrivals, the top's spread drop,
-slack correlation and stage margins. It fails at the end if any step failed. `make images`
-redraws the pictures, and `make fit-layer-rc` fits the layer RC again from
-the routed layouts. `build/` may be a link to a cache folder; every result in
-it is rebuilt from committed files.
+slack correlation, the stage margins' derivation and the stage margins. It
+fails at the end if any step failed. `make images` redraws the pictures,
+`make check-layer-rc` holds the layer RC in use to a new fit of the routed
+layouts, and `make fit-layer-rc` writes that fit. `build/` may be a link to
+a cache folder; every result in it is rebuilt from committed files. Any
+other folder inside the checkout serves too (`make signoff BUILD=alt`, where
+`alt` may be a link to a folder anywhere), since sign-off is given the build
+folder with `-D build=...`. A path outside the checkout is refused: sign-off
+records the files that it judged by their path in the checkout and leaves
+out others, so the top's check of its slices would find no record of their
+GDS.
 
     make handoff
     make check-handoff
@@ -162,5 +195,6 @@ build the hand-off views of both levels, the flow's baseline and a manifest
 in `build/handoff` after `make signoff`, and hold each view to what sign-off
 judged (`doc/integration.rst` lists them, `doc/flow.rst` describes the
 flow). `make eco-demo` shows the ECO stage on a slice built without hold
-repair (run r10), and `make ir-split` splits the top's drop into its parts
-(run r11).
+repair, views included (runs r10 and r18), `make correlation-split-lc_top`
+splits the global route's difference to sign-off into clock, cell and wire,
+and `make ir-split` splits the top's drop into its parts (run r11).
