@@ -112,7 +112,7 @@ $(eval $(call level_rules,lc_top))
 # Sign-off's extraction of the routed slice, for its timing views
 SLICE_PARASITICS := $(SLICE_VIEWS)/signoff
 SLICE_PARASITICS_INPUTS := $(BUILD)/lc_slice/final/lc_slice.def $(BUILD)/lc_slice/final/lc_slice.gds \
-	signoff/lc_slice.toml signoff/lc_slice.limits.toml
+	signoff/lc_slice.toml signoff/lc_slice.limits.toml signoff/lc_slice.ports.toml
 $(SLICE_PARASITICS)/parasitics/SS.spef: $(SLICE_PARASITICS_INPUTS) FORCE
 	@digest=$$({ cat $(filter-out FORCE,$^); signoff --version; } | sha256sum | cut -c1-64); \
 	if [ -f $@ ] && [ "$$digest" = "$$(cat $(SLICE_VIEWS)/parasitics.sha256 2>/dev/null)" ]; then exit 0; fi; \

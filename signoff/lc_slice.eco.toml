@@ -1,4 +1,4 @@
-include = "signoff/lc_slice.limits.toml"
+include = ["signoff/lc_slice.limits.toml", "signoff/lc_slice.ports.toml"]
 design = "designs/lc_slice.json"
 name = "lc_slice-eco"
 
@@ -38,69 +38,6 @@ model = ["sim/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
-# Port budgets of the slice
-[[timing.port]]
-name = "*"
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10.0
-
-[[timing.port]]
-name = "lnk_*"
-modes = ["func"]
-input_pct = [0.0, 60.0]
-
-[[timing.port]]
-name = "fw_valid"
-modes = ["func"]
-input_pct = [0.0, 60.0]
-
-[[timing.port]]
-name = "fw_addr*"
-modes = ["func"]
-input_pct = [0.0, 60.0]
-
-[[timing.port]]
-name = "fw_data*"
-modes = ["func"]
-input_pct = [0.0, 60.0]
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["func"]
-input_pct = [0.0, 60.0]
-
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_pct = [0.0, 60.0]
-
-[[timing.port]]
-name = "imp_*"
-modes = ["func"]
-output_pct = [0.0, 70.0]
-
-[[timing.port]]
-name = "fw_busy"
-modes = ["func"]
-output_pct = [0.0, 70.0]
-
-[[timing.port]]
-name = "tap_*"
-modes = ["func"]
-output_pct = [0.0, 70.0]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_pct = [0.0, 60.0]
-output_pct = [0.0, 70.0]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
