@@ -270,3 +270,30 @@ each run that decided something.
      - 0
      - 0
      - as r15
+   * - :doc:`r17_fixed_point`
+     - 01c1116 to 2a3a4e8, working tree, ten rounds
+     - both
+     - routed to GDS each round; sign-off's slack group only
+     - round 10: slice +30.6, top +30.0
+     - round 10: slice +8.5, top +8.5 (FF)
+     - 0
+     - 0
+     - layer RC within 1.4% of its own fit; every margin derived and met
+   * - :doc:`r18_release_1_2`
+     - 2a3a4e8, clean clone
+     - lc_slice
+     - sign-off, also with --release, SIGNOFF PASS; hand-off checks pass
+     - +30.6 / 0 (SS)
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 13,351 placed cells, 58.6%
+   * - :doc:`r18_release_1_2`
+     - 2a3a4e8, clean clone
+     - lc_top
+     - sign-off, also with --release, SIGNOFF PASS; hand-off checks pass
+     - +30.0 / 0 (SS)
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 31,231 placed cells, 77.1%

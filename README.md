@@ -76,8 +76,10 @@ Open and known weaknesses:
   layout read 9.76 ps at FF; the stage's hold repair inserted 1,049 hold
   buffers for 3 endpoints and left a resized port buffer off the rows
   (DPL-0033). The released margins leave the ECO stage idle at both levels,
-  and the stage is shown working only on the slice (run r10 and the ECO
-  demonstration of run r18).
+  and the stage is shown working only on the slice (run r10, and `make
+  eco-demo` in run r18, which passed only after its configuration took the
+  slice's shared port budgets; the release clone's own demonstration
+  failed sign-off's sdc check on the scan-enable budget).
 - Placement takes the clock tree's margins instead of margins from its own
   figures, which swung by tens of ps between rounds with the other margins
   and the slices' views (run r17). The hold floor of 10 ps at the clock
