@@ -29,8 +29,9 @@ in stage margins set by one rule from the release run's own correlation
 (run r17), in the top's port buffers, held beside their ports after
 placement, in sign-off's build folder, which `BUILD` now sets, and in a
 testbench of the slice on its own ports (`doc/releases.rst`). The RTL is
-frozen at commit 65223b1. Later commits change documents and run records
-only. Figures that rest on the SRAMs' typical-only views are estimates.
+frozen at commit 65223b1. Later commits change documents and run records,
+and move the slice's port budgets, unchanged, into a file that the ECO
+demonstration's configuration shares (commit b3d819d, run r18). Figures that rest on the SRAMs' typical-only views are estimates.
 
 | target | limit | lc_slice | lc_top | run |
 |---|---|---|---|---|
