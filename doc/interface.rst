@@ -340,7 +340,9 @@ The port uses a four-phase handshake on ``clk_reg``:
 ``reg_ack`` comes between 3 and 8 ``clk_reg`` cycles after ``reg_req``
 rises, set by the synchronizers (4 to 5 at the nominal clocks). ``reg_rdata``
 and ``reg_err`` hold until the next answer, and ``reg_rdata`` is 0 for a
-write. A write to a read-only register has no effect and no error. An access
+write. A write to a read-only register has no effect and no error, except on
+the two count registers ``REFIT_REJECTS`` and ``EST_COUNTS`` (access RO/WC),
+where a write of any value clears the counts. An access
 reaches the core at the ``clk_core`` edge at which the core end applies it. ``reg_err`` is high for an address that is
 not in the map, and for any access that reaches the core while it is in reset.
 Such an access has no effect, and a read returns 0. A read of a write-only
@@ -363,8 +365,8 @@ Addresses are word addresses. Reset values are those after a core reset.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C430001
-     - block identifier and version
+     - 0x4C430002
+     - block identifier (bits 31:16, 0x4C43) and version (bits 15:0)
    * - 0x001
      - ``CTRL``
      - RW
@@ -432,9 +434,9 @@ Addresses are word addresses. Reset values are those after a core reset.
      - bits 7:0 last pair finished, bit 8 it was rejected, bits 31:16 refits finished (rejects included)
    * - 0x021
      - ``REFIT_REJECTS``
-     - RO
+     - RO/WC
      - 0
-     - bits 15:0 targets rejected, bits 23:16 last rejected pair
+     - bits 15:0 targets rejected, bits 23:16 last rejected pair; a write clears bits 15:0 and keeps the pair
    * - 0x022
      - ``EST_LAST``
      - RO
@@ -442,9 +444,9 @@ Addresses are word addresses. Reset values are those after a core reset.
      - bits 7:0 last pair left, bits 9:8 outcome (1 in tolerance, 2 out of tolerance, 3 not observed)
    * - 0x023
      - ``EST_COUNTS``
-     - RO
+     - RO/WC
      - 0
-     - bits 9:0 in tolerance, bits 19:10 out of tolerance, bits 29:20 not observed, each wrapping
+     - bits 9:0 in tolerance, bits 19:10 out of tolerance, bits 29:20 not observed, each wrapping; a write clears all three
    * - 0x030 to 0x03B
      - ``FACTOR0`` to ``11``
      - RO
@@ -460,6 +462,24 @@ Addresses are word addresses. Reset values are those after a core reset.
      - RO
      - 0
      - refit request map, same layout
+
+A write to a count register clears its counts at the same ``clk_core`` edge
+at which any other write takes effect, and a core reset is no longer needed to
+start them from 0. The version field of ``ID`` tells the two register maps
+apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+     - writes to ``REFIT_REJECTS`` and ``EST_COUNTS``
+   * - 1.1 and 1.2
+     - 0x4C430001
+     - no effect; the counts clear only at a core reset
+   * - 1.3
+     - 0x4C430002
+     - clear the counts; ``REFIT_REJECTS`` keeps its last rejected pair
 
 A pair is {slice[1:0], profile[5:0]}. Target values are numbered 0 to 15: values
 0 to 3 are the diagonal entries T00 to T33, and values 4 to 15 the real and
@@ -493,6 +513,11 @@ Where requests meet
    * - loaded bit
      - commit or ``REFIT_CMD`` set, core reset clear
      - reset wins
+   * - a count of ``REFIT_REJECTS`` or ``EST_COUNTS`` (1.3)
+     - host write that clears it, count event (a target rejected, a pair left)
+       in the cycle in which the clear applies
+     - the clear applies first and the event is counted after it, so the count
+       reads 1; a target rejected then also becomes the last rejected pair
    * - staging buffer
      - host write, commit
      - accesses are sequential on the port, so they never meet
