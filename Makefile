@@ -145,7 +145,7 @@ include mk/eco_demo.mk
 include mk/handoff.mk
 
 # Functional ECOs on the released layout, one folder each
-include $(wildcard eco/*/eco.mk)
+include $(wildcard eco/*/*.mk)
 
 # Feed points of the top, standing for the ASIC's bumps: each rail's 16 um
 # bumps on a 50 um grid, fed at three points along each M9 strap under them

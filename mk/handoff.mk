@@ -13,6 +13,16 @@ SLICE_VIEWS ?= $(BUILD)/lc_slice/pnr/views
 SIGNOFF_RUN_lc_slice ?= $(BUILD)/signoff/lc_slice
 SIGNOFF_RUN_lc_top ?= $(BUILD)/signoff/lc_top
 
+# Each level's layout, sign-off configuration and its [vars]. An ECO hands
+# off its own top with the base's slice by setting the top's.
+HANDOFF_LAYOUT_lc_slice ?= $(BUILD)
+HANDOFF_LAYOUT_lc_top ?= $(BUILD)
+HANDOFF_CONFIG_lc_slice ?= signoff/lc_slice.toml
+HANDOFF_CONFIG_lc_top ?= signoff/lc_top.toml
+HANDOFF_DEFINES_lc_slice ?= --define build=$(BUILD)
+HANDOFF_DEFINES_lc_top ?= --define build=$(BUILD)
+final_layout = $(HANDOFF_LAYOUT_$(1))/$(1)/final/$(1)
+
 # The top's timing views are written from its functional constraints with
 # writing_timing_view set, which must leave out the port drivers, as the
 # slice's constraints do.
@@ -74,7 +84,7 @@ endef
 # router_session(level, script, target, log, settings)
 define router_session
 LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_TCL=$(TECH_TCL) THREADS=$(HANDOFF_THREADS) \
-CORNER=SS SLICE_VIEWS=$(SLICE_VIEWS) STAGE_SCRIPT=$(strip $(2)) STAGE_IN=$(BUILD)/$(1)/final/$(1).odb STAGE_OUT= \
+CORNER=SS SLICE_VIEWS=$(SLICE_VIEWS) STAGE_SCRIPT=$(strip $(2)) STAGE_IN=$(call final_layout,$(1)).odb STAGE_OUT= \
 TARGET=$(strip $(3)) $(5) $(PNR) $(FLOW_DIR)/stage.tcl < /dev/null > $(strip $(4)) 2>&1 || { tail -n 20 $(strip $(4)); exit 1; }
 endef
 
@@ -85,10 +95,10 @@ endef
 # resistance, which the router's own extraction leaves at zero. ASAP7 has
 # one set of extraction rules, so the three corners' files are the same.
 handoff-layout:
-	@$(foreach level,$(HANDOFF_LEVELS),python3 scripts/handoff_check.py signed $(level) --config signoff/$(level).toml --define build=$(BUILD) \
-		--signoff-report $(SIGNOFF_RUN_$(level))/report.json --layout $(BUILD)/$(level)/final/$(level).def && ) true
+	@$(foreach level,$(HANDOFF_LEVELS),python3 scripts/handoff_check.py signed $(level) --config $(HANDOFF_CONFIG_$(level)) $(HANDOFF_DEFINES_$(level)) \
+		--signoff-report $(SIGNOFF_RUN_$(level))/report.json --layout $(call final_layout,$(level)).def && ) true
 	@$(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,copy) --target $@ \
-		$(BUILD)/$(level)/final/$(level).gds $(call handoff_level,$(level))/$(level).gds \
+		$(call final_layout,$(level)).gds $(call handoff_level,$(level))/$(level).gds \
 		$(SIGNOFF_RUN_$(level))/layout/final.v $(call handoff_level,$(level))/$(level).v \
 		$(SIGNOFF_RUN_$(level))/layout/final.pg.v $(call handoff_level,$(level))/$(level).pg.v \
 		$(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_RUN_$(level))/parasitics/$(corner).spef \
@@ -103,7 +113,7 @@ handoff-abstract:
 	@$(call router_session,lc_top,scripts/handoff_abstract.tcl,$(call handoff_level,lc_top)/lc_top.lef,\
 		$(HANDOFF_WORK)/abstract_lc_top.log,MESH_LAYERS='$(HANDOFF_MESH_lc_top)')
 	@$(call handoff_files,record) --target $@ $(call handoff_level,lc_top)/lc_top.lef \
-		--source $(BUILD)/lc_top/final/lc_top.odb
+		--source $(call final_layout,lc_top).odb
 
 # Timing views, one session a corner
 # The top's are written from its signed-off parasitics with the slice's
@@ -117,7 +127,7 @@ handoff-liberty:
 		$(HANDOFF_WORK)/liberty_lc_top_$(corner).log,SDC_FILE=$(HANDOFF_VIEW_SDC_lc_top) \
 		SPEF_FILE=$(call handoff_level,lc_top)/lc_top_$(corner).spef CORNER=$(corner)) && \
 		$(call handoff_files,record) --target $@ $(call handoff_level,lc_top)/lc_top_$(corner).lib \
-		--source "$(BUILD)/lc_top/final/lc_top.odb $(HANDOFF_VIEW_SDC_lc_top)" && ) true
+		--source "$(call final_layout,lc_top).odb $(HANDOFF_VIEW_SDC_lc_top)" && ) true
 
 # Stand-alone constraints of each mode
 # Each mode's SDC is read on the final netlist and parasitics with every
@@ -136,10 +146,10 @@ handoff-sdc:
 # Pin orders from the final layouts
 handoff-pins:
 	@mkdir -p $(HANDOFF_WORK)
-	@$(foreach level,$(HANDOFF_LEVELS),python3 scripts/handoff_pins.py order $(BUILD)/$(level)/final/$(level).def \
+	@$(foreach level,$(HANDOFF_LEVELS),python3 scripts/handoff_pins.py order $(call final_layout,$(level)).def \
 		-o $(call handoff_level,$(level))/$(level)_pins.csv && \
 		$(call handoff_files,record) --target $@ $(call handoff_level,$(level))/$(level)_pins.csv \
-		--source $(BUILD)/$(level)/final/$(level).def && ) true
+		--source $(call final_layout,$(level)).def && ) true
 
 # The flow's baseline: technology set-up and cell lists, the layer RC with
 # the extraction and report of its fit, the stage margins with the
@@ -151,6 +161,16 @@ HANDOFF_TECH_FILES := cells_allowed.txt cells_dont_use.txt cells_clock_buffers.t
 # gives its error against an extraction of the signed-off layouts, beside
 # what a new fit of that extraction would give, and holds each value in use
 # to the new fit within the tolerance.
+# An ECO, which changes no flow setting, hands off the baseline of the build
+# that it patched, copied from that build's hand-off folder.
+HANDOFF_BASELINE_FROM ?=
+
+ifneq ($(HANDOFF_BASELINE_FROM),)
+handoff-baseline:
+	@test -d $(HANDOFF_BASELINE_FROM)/baseline || { echo "FAIL no baseline in $(HANDOFF_BASELINE_FROM)"; exit 1; }
+	@$(call handoff_files,copy) --target $@ $$(cd $(HANDOFF_BASELINE_FROM)/baseline && find . -type f | sort | \
+		sed 's|^\./\(.*\)|$(HANDOFF_BASELINE_FROM)/baseline/\1 $(HANDOFF_BASELINE)/\1|')
+else
 handoff-baseline:
 	@$(foreach level,$(RCFIT_LEVELS),echo "extraction of $(level)" && $(call rcfit_extract,$(level),$(HANDOFF_RCFIT)) && ) true
 	@python3 scripts/fit_layer_rc.py --platform-rc $(PLATFORM_DIR)/setRC.tcl $(call rcfit_layouts,$(HANDOFF_RCFIT)) \
@@ -177,6 +197,7 @@ handoff-baseline:
 	@$(call handoff_files,copy) --target $@ \
 		$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),constraints/$(level).$(mode).sdc \
 		$(HANDOFF_BASELINE)/constraints/$(level).$(mode).sdc))
+endif
 
 handoff-manifest:
 	@$(call handoff_files,manifest)
@@ -198,13 +219,13 @@ check-handoff:
 check-handoff-files:
 	@failed=0; \
 	python3 scripts/handoff_files.py verify --folder $(HANDOFF_DIR) || failed=1; \
-	python3 scripts/handoff_check.py files lc_slice --config signoff/lc_slice.toml --define build=$(BUILD) \
+	python3 scripts/handoff_check.py files lc_slice --config $(HANDOFF_CONFIG_lc_slice) $(HANDOFF_DEFINES_lc_slice) \
 		--signoff-report $(SIGNOFF_RUN_lc_slice)/report.json --verdicts $(HANDOFF_VERDICTS) \
-		--layout $(BUILD)/lc_slice/final/lc_slice.def --gds $(call handoff_level,lc_slice)/lc_slice.gds \
+		--layout $(call final_layout,lc_slice).def --gds $(call handoff_level,lc_slice)/lc_slice.gds \
 		--copy $(call handoff_pairs,lc_slice) || failed=1; \
-	python3 scripts/handoff_check.py files lc_top --config signoff/lc_top.toml --define build=$(BUILD) \
+	python3 scripts/handoff_check.py files lc_top --config $(HANDOFF_CONFIG_lc_top) $(HANDOFF_DEFINES_lc_top) \
 		--signoff-report $(SIGNOFF_RUN_lc_top)/report.json --verdicts $(HANDOFF_VERDICTS) \
-		--layout $(BUILD)/lc_top/final/lc_top.def --gds $(call handoff_level,lc_top)/lc_top.gds \
+		--layout $(call final_layout,lc_top).def --gds $(call handoff_level,lc_top)/lc_top.gds \
 		--recorded $(call handoff_level,lc_slice)/lc_slice.gds $(BUILD)/lc_slice/final/lc_slice.gds \
 		$(call handoff_level,lc_slice)/lc_slice.lef $(BUILD)/lc_slice/pnr/views/lc_slice.lef \
 		$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_level,lc_slice)/lc_slice_$(corner).lib \
@@ -222,7 +243,7 @@ handoff_pairs = $(call handoff_level,$(1))/$(1).v $(SIGNOFF_RUN_$(1))/layout/fin
 check-handoff-abstract:
 	@failed=0; \
 	$(foreach level,$(HANDOFF_LEVELS),python3 scripts/handoff_check.py lef $(level) \
-		--lef $(call handoff_level,$(level))/$(level).lef --layout $(BUILD)/$(level)/final/$(level).def \
+		--lef $(call handoff_level,$(level))/$(level).lef --layout $(call final_layout,$(level)).def \
 		--cover $(HANDOFF_COVER_$(level)) --mesh $(HANDOFF_MESH_$(level)) --other $(HANDOFF_IMPLANTS) \
 		--supply-layer $(HANDOFF_SUPPLY_LAYER_$(level)) || failed=1;) \
 	[ $$failed = 0 ]
