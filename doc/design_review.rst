@@ -79,9 +79,28 @@ random contents or ones before the reset acts.
      - testbench run ``reset_core`` in mid-refit and mid-traffic, on the RTL
        and, by sign-off's ``gatesim`` check, on the final netlists from three
        random starts and from all ones, which fill the profile SRAMs and the
-       valid maps before reset (run r18). A run that loads chosen wrong
-       contents into an SRAM after reset, or shifts them in through scan, is
-       not run
+       valid maps before reset (run r18).
+
+       Testbench run ``stale_memory``, in which the SRAM models take chosen
+       contents from the run's plusargs before the first reset: every factor
+       word holds a stale row (each coefficient -241 + 240j) and every target
+       word a stale target that the refit accepts. Until the first commit,
+       every tag and antenna of every slice must pass unchanged, with the
+       estimator and the refit engine enabled, and ``LOADED0`` to ``7`` must
+       read 0. The first committed profile of each slice must then give the
+       model's samples, the stale row must be seen to change at least 95% of
+       the samples of tags still not loaded, and ``REFIT_CMD`` on a pair never
+       committed must give the stale target's factor. The run passed on the
+       RTL and on the synthesized and final netlists of release 1.2 from
+       three random starts and from all ones (2026-12-23,
+       ``build/signoff/r6-gates``, with coverage and mutants in
+       ``build/signoff/r6-cover``), and in the slice's sign-off on the
+       slice's synthesized and final netlists (``build/signoff/r6-slice-gates``). It fails on a copy of the RTL whose core
+       reset sets the valid maps or a loaded bit, and with a target SRAM model
+       that ignores its plusarg. The factor contents cannot be seen at the
+       ports of a correct design, so only the run on the copy with set valid
+       maps shows that they were loaded. Wrong contents shifted in through
+       scan are not run
    * - R7
      - An access acknowledged by the core just before a core reset was
        reported as an error although it had taken effect, and a core reset

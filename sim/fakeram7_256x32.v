@@ -21,6 +21,18 @@ module fakeram7_256x32 (
 
   reg [31:0] memory [0:255];
 
+  // A run that passes +fill_256x32=HEX starts with that word at every address.
+  // The initial block runs after the simulator's own random or all-ones fill,
+  // so the word is still there at the first reset.
+  reg [31:0] fill;
+  integer word;
+
+  initial begin
+    if ($value$plusargs("fill_256x32=%h", fill))
+      for (word = 0; word < 256; word = word + 1)
+        memory[word] = fill;
+  end
+
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in)

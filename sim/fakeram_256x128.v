@@ -10,6 +10,16 @@ module fakeram_256x128 (
 
     reg [127:0] memory [0:255];
 
+    // Power-up contents from +fill_256x128=HEX, as in the 256x32 model
+    reg [127:0] fill;
+    integer word;
+
+    initial begin
+        if ($value$plusargs("fill_256x128=%h", fill))
+            for (word = 0; word < 256; word = word + 1)
+                memory[word] = fill;
+    end
+
     // A write stores the word whole, unlike the kit's model, which ORs it into
     // the old word. A read returns the old word on a write cycle.
     always @(posedge clk) begin

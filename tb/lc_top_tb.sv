@@ -1464,6 +1464,7 @@ module lc_top_tb;
         "workload": test_workload();
         "registers": test_registers();
         "reset_core": test_reset_core();
+        "stale_memory": test_stale_memory();
         "reset_reg": test_reset_reg();
         "reset_bus": test_reset_bus();
         "refit": test_refit();

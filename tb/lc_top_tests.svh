@@ -1530,6 +1530,135 @@
       require_checks(500, 1000, 2000);
     endtask
 
+    // Stale SRAM contents at power-up
+
+    // Every factor and target SRAM starts with the run's +fill_256x32 and
+    // +fill_256x128 words, which the SRAM models load before the first reset.
+    // We check that nothing reads as loaded and every sample passes unchanged
+    // until the first commit, that the stale rows would have changed the
+    // samples of tags that are still not loaded, and that a refit from a stale
+    // target gives that target's factor.
+    task test_stale_memory();
+      logic [31:0] factor_fill;
+      logic [127:0] target_fill;
+      int stale;
+      int target [16];
+      int passed_before;
+      int known;
+      int changed;
+      int yi;
+      int yq;
+      int rails;
+      int stale_target [16];
+      bit rejected;
+      sample_t sample;
+      if (!$value$plusargs("fill_256x32=%h", factor_fill) || !$value$plusargs("fill_256x128=%h", target_fill)) begin
+        fail("the run gives no +fill_256x32 or +fill_256x128 contents");
+        return;
+      end
+      $display("stale contents: factor word 0x%08h, target word 0x%032h", factor_fill, target_fill);
+
+      // Each 96-bit row is three equal words, whatever the bank order.
+      stale = new_version();
+      for (int r = 0; r < row_count; r++)
+        version_rows[stale][r] = {factor_fill, factor_fill, factor_fill};
+      version_known[stale] = 1'b1;
+      if (unit_column(version_rows[stale][0]) >= 0 || row_is_zero(version_rows[stale][0]))
+        fail("the factor word gives a zero or unit row, which hides a stale read");
+
+      // Every tag and antenna of every slice, at full rate, with the estimator
+      // and the refit engine enabled from reset
+      for (int w = 0; w < map_word_count; w++)
+        reg_expect(A_LOADED + w[11:0], 32'h0);
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int s = 0; s < slice_count; s++) begin
+          pattern_clear(s);
+          for (int tag = 0; tag < profile_count; tag++)
+            pattern_add(s, (tag + phase + s) % 4, tag, 1'b0);
+          pattern_start(s);
+        end
+        wait_core(2 * profile_count);
+      end
+      check_reset_values();
+      settle();
+      passed_before = checked_pass;
+      $display("before the first commit: %0d samples passed unchanged", passed_before);
+      if (passed_before < 2000)
+        fail($sformatf("only %0d samples were checked before the first commit", passed_before));
+
+      // First profile of each slice, then the identity that shows the noise
+      quiet_estimator();
+      for (int s = 0; s < slice_count; s++) begin
+        tags_clear(s);
+        tags_add(s, 1);
+        tags_add(s, 2);
+        tags_add(s, 40);
+        tags_add(s, 63);
+        random_traffic(s, 70, 30, 10);
+      end
+      target_random(target, 100, 200, 60);
+      expect_accepted(2, target, "first profile after power-up, pair 2");
+      check_map_bit(A_LOADED, 2);
+      for (int s = 1; s < slice_count; s++) begin
+        target_random(target, 100, 200, 60);
+        expect_accepted(64 * s + 2, target, $sformatf("first profile of slice %0d after power-up", s));
+      end
+      identity_everywhere();
+      for (int w = 0; w < map_word_count; w++)
+        reg_expect(A_LOADED + w[11:0], w % 2 == 0 ? 32'h6 : 32'h0);
+      wait_writes_closed();
+
+      // Loaded and stale tags side by side
+      for (int s = 0; s < slice_count; s++)
+        checkable_pattern(s, 1, '{2, 40, 63, 0, 0, 0, 0, 0}, 3, 1'b1, 1'b0);
+      wait_core(2000);
+      for (int s = 0; s < slice_count; s++)
+        traffic_off(s);
+      wait_core(20);
+      foreach (records[k])
+        learn_from(records[k]);
+      known = 0;
+      changed = 0;
+      foreach (records[k]) begin
+        sample = records[k];
+        if (sample.old_version == PASS_VERSION && sample.new_version < 0 && sample.frame >= 0
+            && predict(sample.slice, stale, sample.ant, sample.frame, sample.xi, sample.xq, yi, yq, rails)) begin
+          known = known + 1;
+          if (yi != sample.xi || yq != sample.xq)
+            changed = changed + 1;
+        end
+      end
+      $display("stale rows would have changed %0d of %0d samples of unloaded tags", changed, known);
+      if (known < 500 || changed * 100 < known * 95)
+        fail($sformatf("the stale rows would have changed only %0d of %0d samples", changed, known));
+
+      // A refit of a pair that was never committed takes the stale target.
+      // Both target SRAMs hold the same word, so values 8 to 15 repeat values
+      // 0 to 7 and the diagonal words must lie near the top of their range for
+      // the target to be a covariance.
+      for (int k = 0; k < target_value_count; k++) begin
+        if (k < 4)
+          stale_target[k] = int'(target_fill[16 * (k % 8) +: 16]);
+        else
+          stale_target[k] = int'($signed(target_fill[16 * (k % 8) +: 16]));
+      end
+      for (int s = 0; s < slice_count; s++) begin
+        refit_command(64 * s + 40);
+        await_refit(64 * s + 40, rejected);
+        check_factor(stale_target, rejected, $sformatf("stale target of pair %0d", 64 * s + 40));
+        if (rejected)
+          fail($sformatf("the stale target of pair %0d was rejected", 64 * s + 40));
+      end
+      wait_writes_closed();
+      for (int s = 0; s < slice_count; s++)
+        checkable_pattern(s, 1, '{40, 63, 0, 0, 0, 0, 0, 0}, 2, 1'b1, 1'b0);
+      wait_core(1000);
+      for (int s = 0; s < slice_count; s++)
+        traffic_off(s);
+      wait_core(20);
+      require_checks(300, 1000, passed_before + 500);
+    endtask
+
     task test_reset_reg();
       int target [16];
       bit rejected;
