@@ -343,7 +343,9 @@ and ``reg_err`` hold until the next answer, and ``reg_rdata`` is 0 for a
 write. A write to a read-only register has no effect and no error, except on
 the two count registers ``REFIT_REJECTS`` and ``EST_COUNTS`` (access RO/WC),
 where a write of any value clears the counts. An access
-reaches the core at the ``clk_core`` edge at which the core end applies it. ``reg_err`` is high for an address that is
+reaches the core at the ``clk_core`` edge at which the core end applies it. A read
+takes the values held before that edge, so an update made at the same edge
+is seen only by a later read. ``reg_err`` is high for an address that is
 not in the map, and for any access that reaches the core while it is in reset.
 Such an access has no effect, and a read returns 0. A read of a write-only
 register returns 0 without error. Bits not listed below read as 0 and are
