@@ -12,3 +12,10 @@ proc clock_tree_options {} {
 proc design_routes {report_file} {
   return [check_routability -allow_congestion -report_file $report_file]
 }
+
+# Hold repair of the endpoints under the target alone, each aimed this much
+# past it. By default the repair also pads endpoints that meet the target
+# narrowly.
+proc hold_repair_options {beyond} {
+  return [list -hold_missed_only -hold_beyond $beyond]
+}
