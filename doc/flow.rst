@@ -472,28 +472,128 @@ The ECO stage
 from the fill stage's extraction (run r10). It repairs only where setup at SS
 is under ``setup_margin(eco)``, hold at SS or FF under ``hold_margin(eco)``,
 or a slew, capacitance or fanout limit is broken. Both margins are the
-detailed route's, 10 and 6 ps. Where every figure is met it writes the
-database exactly as it came. That is the normal case, and in run r10 neither
-level had anything to repair and each ``17_eco`` DEF and netlist equalled the
-``16_fill`` one.
+detailed route's, which are 10 ps of setup and 5 ps of hold at the slice and
+20 ps and 5 ps at the top. Where every figure is met it writes the database
+exactly as it came. That is the normal case. In the release run of 1.2 (run
+r18) neither level had anything to repair, and each ``17_eco`` DEF and
+netlist equals the ``16_fill`` one byte for byte, which a rerun of the
+present script on both released ``16_fill`` layouts gave again.
 
 Where it repairs, it works in this order. Fill comes out. Repair may only
 size and add buffers (setup repair skips pin swaps, cloning and buffer
-removal). A cell that the repair only moved goes back, the new and resized
-cells are legalized with every other cell locked, and the nets whose pins
-changed lose their wires and are routed again incrementally. If the router
-stops on a pin with no access point (DRT-1231), every signal net is routed
-again from its guides once. Fill goes back, the routing is checked again, and
-the stage extracts and reports the figures before and after with the cells
-added, resized, removed and moved back and the nets rerouted.
+removal). Hold repair takes the endpoints under the margin plus 1 ps and aims
+each of them 1 ps further. A cell that the repair only moved goes back, the
+new and resized cells are legalized with every other cell locked, and the
+nets whose pins changed lose their wires and are routed again incrementally.
+If the router stops on a pin with no access point (DRT-1231), every signal
+net is routed again from its guides once. Fill goes back, the routing is
+checked again, and the stage extracts and reports the figures before and
+after with the cells added, resized, removed and moved back and the nets
+rerouted.
 
-Run r10 showed it on a copy of the slice built without hold repair: 436
-buffers and one resized buffer took hold at FF from -18.3 ps to +11.2 ps, with
-687 nets rerouted, and ``signoff/lc_slice.eco.toml`` judged the result with
-the slice's limits and its layout frozen against the ``16_fill`` DEF. Setup
-and electrical repair in this stage have run on no layout, because no build
-missed them, and one repair round can stop short of its margin, which the
-stage then reports as missed.
+At the top the port buffers stay as placement left them
+(``keep_port_buffers``). Placement's repair marks them dont_touch, which
+stops any resizing, but the hold repair still moves some of them by a site
+and can put a hold buffer between a port and its port buffer (both seen in a
+trial with a 60 ps target). While it repairs, the stage therefore marks the
+port nets dont_touch too, and moved port buffers go back like every other
+moved cell. It stops with an error if a port buffer changed its cell, place
+or orientation, or if the net of its port gained or lost a cell.
+
+Hold repair at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stage used to call the hold repair with the margin alone. By default the
+repair then also pads the endpoints that meet the margin narrowly, and the
+top has several hundred of them at FF within a few ps of it: ``nbr_in`` bits
+into the first bus stage, write data of the target SRAMs and scan inputs. In
+round 6 of run r17, with a 10 ps margin, the stage was asked for 3 endpoints
+and added 1,049 buffers and resized 153 cells. Port buffers were not yet
+kept then, and one that the repair had resized (``input7999``) was left off
+the rows, so the stage stopped at the placement check (DPL-0033). On the
+released top at a 10 ps margin, with 2 endpoints under it, the former call
+adds 1,069 buffers. The present one adds 21, for the 26 endpoints under its
+11 ps target.
+
+The stage now repairs only the endpoints under its target. The two figures
+of 1 ps come from the demonstration below, where the reroute around the new
+buffers took up to 0.75 ps off endpoints that the repair had not touched,
+and the repaired endpoints came out up to 1.4 ps under the repair's own
+figure once extracted, since the repair times its new nets without wires.
+
+The demonstration (``make eco-demo-top``, in ``build/eco-demo-top``, run on
+23 December 2026) builds the top around the released slice from a copy of
+``flow/`` without the hold repair of the clock-tree and route stages
+(placement keeps its own). Its filled layout misses hold at FF by 2.3 ps,
+with 489 endpoints under the 5 ps margin, 38 of them under zero, and 553
+under the stage's 6 ps target. The stage's figures below come from the
+router's timer on its extraction, for the former and the present script on
+the same ``16_fill`` layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``16_fill``
+     - after the former ECO
+     - after the present ECO
+   * - setup slack at SS / FF (ps)
+     - +27.9 / +206.8
+     - +27.9 / +206.8
+     - +27.9 / +206.8
+   * - hold slack at SS / FF (ps)
+     - +10.8 / -2.3
+     - +23.6 / +5.0 (missed, 4.98)
+     - +18.1 / +5.6
+   * - FF endpoints under 5 ps
+     - 489
+     - 0
+     - 0
+   * - buffers added
+     - 
+     - 1,283
+     - 549
+   * - cells resized, moved back
+     - 
+     - 25, 19
+     - 26, 19
+   * - nets rerouted
+     - 
+     - 2,300
+     - 1,141
+   * - router violations, overflow
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - sign-off setup slack at SS / FF (ps)
+     - not run
+     - not run
+     - +31.2 / +196.9
+   * - sign-off hold slack at SS / FF (ps)
+     - not run
+     - not run
+     - +18.5 / +3.3
+
+``signoff/lc_top.eco.toml`` judges the repaired top with the top's limits,
+feed points and shared settings, and with the released slice of the build
+folder. It freezes logic, ports, pins, pin order, outline and clock tree
+against the demonstration's ``16_fill`` DEF, and its own goal is that the ECO
+removes no cell. ``make eco-demo-top`` ends with it. A first whole run, made
+with ``--record`` to enter the variant's figures in ``runs/signoff.csv``, took
+20 minutes and gave SIGNOFF PASS with antenna, rebuilt, faults and record not
+applicable. The run of ``make eco-demo-top`` itself then took 19 minutes and
+passed all 31 checks, the record among them. Sign-off counts 549
+cells added, 26 resized, 18 moved, none removed and 1,145 nets rerouted. The
+18 moved cells are resized hold buffers that legalization shifted, which is
+why placement is not frozen.
+
+``make eco-demo`` shows the stage on a slice built without hold repair at
+the placement, clock-tree and route stages. With the former script (run r10)
+436 buffers took its hold at FF from -18.3 ps to +11.2 ps, and it has not
+been run again with the present one. Setup and electrical repair in this
+stage have run on no layout, because no build missed them, and one repair
+round can still stop short of its margin, which the stage then reports as
+missed.
 
 GDS and views
 -------------

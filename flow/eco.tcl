@@ -102,6 +102,39 @@ if {$repair_setup || $repair_hold || $broken > 0} {
   }
   set pins_before [net_pins $block]
 
+  # Port buffers
+  # Where the level keeps its port buffers, each must keep its size and place,
+  # and its port's net its cells. The dont_touch mark from placement stops
+  # sizing, but not the repair's cell moves (put back below) nor a hold buffer
+  # between port and port buffer, so the port nets are marked too while the
+  # repair runs.
+  set port_buffers [dict create]
+  set port_nets {}
+  if {$keep_port_buffers} {
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] eq "CORE" && [llength [$inst getITerms]] <= 4} {
+          dict set port_buffers [$inst getName] \
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$net getName]]
+        }
+      }
+      if {![$net isDoNotTouch]} {
+        lappend port_nets [$net getName]
+      }
+    }
+    if {[dict size $port_buffers]} {
+      set_dont_touch [get_cells [dict keys $port_buffers]]
+    }
+    if {[llength $port_nets]} {
+      set_dont_touch [get_nets $port_nets]
+    }
+  }
+
   # A saved database keeps its routes as guides, which take no incremental
   # update, so the global route is made again first.
   set congestion $::env(REPORT_DIR)/congestion_eco.rpt
@@ -117,8 +150,20 @@ if {$repair_setup || $repair_hold || $broken > 0} {
     repair_timing -setup -setup_margin $setup_margin(eco) \
       -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   }
+  # Hold repair takes only the endpoints under its target, because by default
+  # it also pads endpoints that meet it narrowly, and at the top, where
+  # hundreds of bus and SRAM data inputs sit a few ps over it, that gave 1,069
+  # buffers for 2 failing endpoints. The target lies 1 ps over the margin and
+  # the repaired endpoints are aimed 1 ps past it, because the reroute took up
+  # to 0.75 ps off endpoints that were not repaired, and extraction up to
+  # 1.4 ps off repaired ones, whose new nets the repair times without wires.
+  set hold_guard 1.0
   if {$repair_hold} {
-    repair_timing -hold -hold_margin $hold_margin(eco) -setup_margin $setup_margin(eco)
+    repair_timing -hold -hold_margin [expr {$hold_margin(eco) + $hold_guard}] \
+      -setup_margin $setup_margin(eco) {*}[hold_repair_options $hold_guard]
+  }
+  if {[llength $port_nets]} {
+    unset_dont_touch [get_nets $port_nets]
   }
 
   # Cells that the repair added, resized or moved
@@ -160,6 +205,20 @@ if {$repair_setup || $repair_hold || $broken > 0} {
 
   # Nets to reroute: new, rewired, or on a cell that changed
   set pins_after [net_pins $block]
+
+  # Port buffers as placement left them
+  dict for {name kept_as} $port_buffers {
+    lassign $kept_as master location orient net
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] \
+        ne [list $master $location $orient]} {
+      error "Port buffer $name was resized, moved or removed by the ECO"
+    }
+    if {[dict exists $pins_before $net] && (![dict exists $pins_after $net]
+        || [dict get $pins_after $net] ne [dict get $pins_before $net])} {
+      error "Port net $net was rewired by the ECO, so $name no longer stands beside its port"
+    }
+  }
   set touched [dict create]
   dict for {name names} $pins_after {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names} {

@@ -51,3 +51,39 @@ lc_top,setup_slack_ns,0.029987
 lc_top,synth_cells,20228
 lc_top,timed_endpoints,28800
 lc_top,wire_length_um,357655
+lc_top-eco,bench_cycles,36099
+lc_top-eco,bench_latency_cycles,8
+lc_top-eco,bench_samples_per_kcycle,1000
+lc_top-eco,bench_workload_from_ns,23728
+lc_top-eco,bench_workload_to_ns,33969
+lc_top-eco,cell_area_um2,4467.46
+lc_top-eco,core_area_um2,38967.1
+lc_top-eco,die_area_um2,40519.8
+lc_top-eco,excepted_endpoints,352
+lc_top-eco,exceptions,13
+lc_top-eco,hold_slack_ns,0.003311
+lc_top-eco,max_delays_ns,0.9
+lc_top-eco,period_ns,0.941176
+lc_top-eco,power_mw,111.082
+lc_top-eco,setup_slack_ns,0.031193
+lc_top-eco,synth_cells,20228
+lc_top-eco,timed_endpoints,28800
+lc_top-eco,wire_length_um,356775
+lc_top-eco1,bench_cycles,36099
+lc_top-eco1,bench_latency_cycles,8
+lc_top-eco1,bench_samples_per_kcycle,1000
+lc_top-eco1,bench_workload_from_ns,23728
+lc_top-eco1,bench_workload_to_ns,33969
+lc_top-eco1,cell_area_um2,4544.1
+lc_top-eco1,core_area_um2,38967.1
+lc_top-eco1,die_area_um2,40519.8
+lc_top-eco1,excepted_endpoints,352
+lc_top-eco1,exceptions,13
+lc_top-eco1,hold_slack_ns,0.008452
+lc_top-eco1,max_delays_ns,0.9
+lc_top-eco1,period_ns,0.941176
+lc_top-eco1,power_mw,111.237
+lc_top-eco1,setup_slack_ns,0.029987
+lc_top-eco1,synth_cells,20118
+lc_top-eco1,timed_endpoints,28800
+lc_top-eco1,wire_length_um,359093
