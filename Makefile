@@ -192,7 +192,7 @@ equiv-lc_slice-placed: place-lc_slice
 # Tests
 # The model and check tests, the unit benches of the generator and the refit
 # core, and the sign-off command's lock, design and bench checks at both
-# levels.
+# levels and on the changed top of each ECO.
 SIGNOFF_OUT := $(BUILD)/signoff
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -208,6 +208,9 @@ test-units:
 test-function:
 	signoff run signoff/lc_slice.toml $(SIGNOFF_VARS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-lc_slice
 	signoff run signoff/lc_top.toml $(SIGNOFF_VARS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-lc_top
+	$(MAKE) --no-print-directory eco-count-clear-sources
+	signoff run signoff/lc_top.eco1.toml $(SIGNOFF_VARS) -D eco_build=$(ECO_COUNT_CLEAR) --only $(FUNCTION_CHECKS) \
+		--out $(SIGNOFF_OUT)/function-lc_top-eco1
 
 test: test-model test-units test-function
 

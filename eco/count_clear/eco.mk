@@ -33,3 +33,90 @@ eco-count-clear-synth: tech eco-count-clear-sources
 	  $(call synth_counts,$(ECO_COUNT_CLEAR_SYNTH),lc_top) && \
 	  $(call keep,$(ECO_COUNT_CLEAR_SYNTH)/inputs.sha256); \
 	else echo "eco-count-clear-synth: up to date"; fi
+
+# Layout of the change, on release 1.2's routed and filled top
+# The start database and the slice's views are read from the base build and
+# never made from here, so that no rule of the base build can run.
+ECO_COUNT_CLEAR_PNR := $(ECO_COUNT_CLEAR)/lc_top/pnr
+ECO_COUNT_CLEAR_FINAL := $(ECO_COUNT_CLEAR)/lc_top/final
+ECO_COUNT_CLEAR_START := $(BUILD)/lc_top/pnr/17_eco.odb
+ECO_COUNT_CLEAR_VIEWS := $(SLICE_VIEWS)/lc_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/lc_slice_$(corner).lib)
+ECO_COUNT_CLEAR_STAGE_INPUTS = $(call common_inputs,lc_top) $(call corner_inputs,lc_top) $(ECO_COUNT_CLEAR_VIEWS)
+
+# Registers whose next state the RTL change alters: the outcome and reject
+# counts, and the two bits of the identifier that differ (0x4C430001 to
+# 0x4C430002) in the read stage of the control group
+ECO_COUNT_CLEAR_CHANGED := \
+	$(foreach count,count_in count_out count_unobserved,$(foreach bit,0 1 2 3 4 5 6 7 8 9,u_estimator.$(count)[$(bit)]/D)) \
+	$(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,u_refit.reject_count[$(bit)]/D) \
+	u_reg_file.control_stage[0]/D u_reg_file.control_stage[1]/D
+
+ECO_COUNT_CLEAR_LIBS = $$(cat $(TECH_DIR)/libs_slow.txt $(TECH_DIR)/macro_libs.txt) $(SLICE_VIEWS)/lc_slice_SS.lib
+
+# One layout stage through the flow's stage runner
+# eco_count_clear_stage(script, input database, output stem, log name)
+define eco_count_clear_stage
+mkdir -p $(ECO_COUNT_CLEAR_PNR)/logs $(ECO_COUNT_CLEAR_PNR)/reports $(dir $(3)) && \
+LEVEL=lc_top FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_TCL=$(TECH_TCL) THREADS=$(PNR_THREADS) \
+CORNER=SS NETLIST=$(ECO_COUNT_CLEAR_SYNTH)/lc_top.v SDC_FILE=$(SDC_lc_top) SLICE_VIEWS=$(SLICE_VIEWS) \
+STAGE_SCRIPT=$(1) STAGE_IN=$(2) STAGE_OUT=$(3) LAYOUT_HOOKS=$(LAYOUT_HOOKS) STAGE_NAME=$(4) \
+REPORT_DIR=$(ECO_COUNT_CLEAR_PNR)/reports TARGET=$(3).odb ECO_CONES=$(ECO_COUNT_CLEAR_PNR)/cones.tsv \
+VIEW_SPEF=$(SLICE_PARASITICS)/parasitics/SS.spef \
+$(PNR) $(FLOW_DIR)/stage.tcl < /dev/null > $(ECO_COUNT_CLEAR_PNR)/logs/$(4).log 2>&1 \
+|| { tail -n 30 $(ECO_COUNT_CLEAR_PNR)/logs/$(4).log; exit 1; }
+endef
+
+.PHONY: eco-count-clear eco-count-clear-cones
+
+# Cones of the changed registers, found by comparing the two syntheses and
+# checked against the list above
+eco-count-clear-cones: eco-count-clear-synth
+	@$(call digest,$(ECO_COUNT_CLEAR_PNR)/cones.sha256,$(TOP_SYNTH)/lc_top.v $(ECO_COUNT_CLEAR_SYNTH)/lc_top.v scripts/eco_cones.py,$(ECO_COUNT_CLEAR_CHANGED))
+	@if $(call changed,$(ECO_COUNT_CLEAR_PNR)/cones.sha256); then \
+	  echo "eco count_clear: cones"; \
+	  python3 scripts/eco_cones.py $(TOP_SYNTH)/lc_top.v $(ECO_COUNT_CLEAR_SYNTH)/lc_top.v \
+	    --liberty $(ECO_COUNT_CLEAR_LIBS) --prefix count_clear_ \
+	    --expect $(foreach root,$(ECO_COUNT_CLEAR_CHANGED),'$(root)') \
+	    --patch $(ECO_COUNT_CLEAR_PNR)/cones.tsv --report $(ECO_COUNT_CLEAR_PNR)/cones.txt && \
+	  $(call keep,$(ECO_COUNT_CLEAR_PNR)/cones.sha256); \
+	else echo "eco-count-clear-cones: up to date"; fi
+
+# Patch, timing repair, final figures and GDS, each stage redone only when
+# its inputs changed
+eco-count-clear: eco-count-clear-cones
+	@$(call digest,$(ECO_COUNT_CLEAR_PNR)/16_patch.sha256,$(ECO_COUNT_CLEAR_START) $(ECO_COUNT_CLEAR_PNR)/cones.tsv scripts/eco_patch.tcl $(ECO_COUNT_CLEAR_STAGE_INPUTS),$(PNR_THREADS))
+	@if $(call changed,$(ECO_COUNT_CLEAR_PNR)/16_patch.sha256) || [ ! -f $(ECO_COUNT_CLEAR_PNR)/16_patch.odb ]; then \
+	  echo "eco count_clear: 16_patch"; \
+	  $(call eco_count_clear_stage,scripts/eco_patch.tcl,$(ECO_COUNT_CLEAR_START),$(ECO_COUNT_CLEAR_PNR)/16_patch,16_patch) && \
+	  $(call keep,$(ECO_COUNT_CLEAR_PNR)/16_patch.sha256); \
+	fi
+	@$(call digest,$(ECO_COUNT_CLEAR_PNR)/17_eco.sha256,$(ECO_COUNT_CLEAR_PNR)/16_patch.odb $(FLOW_DIR)/eco.tcl $(ECO_COUNT_CLEAR_STAGE_INPUTS),$(PNR_THREADS))
+	@if $(call changed,$(ECO_COUNT_CLEAR_PNR)/17_eco.sha256) || [ ! -f $(ECO_COUNT_CLEAR_PNR)/17_eco.odb ]; then \
+	  echo "eco count_clear: 17_eco"; \
+	  $(call eco_count_clear_stage,$(FLOW_DIR)/eco.tcl,$(ECO_COUNT_CLEAR_PNR)/16_patch.odb,$(ECO_COUNT_CLEAR_PNR)/17_eco,17_eco) && \
+	  $(call keep,$(ECO_COUNT_CLEAR_PNR)/17_eco.sha256); \
+	fi
+	@$(call digest,$(ECO_COUNT_CLEAR_FINAL)/lc_top.sha256,$(ECO_COUNT_CLEAR_PNR)/17_eco.odb $(FLOW_DIR)/final.tcl $(ECO_COUNT_CLEAR_STAGE_INPUTS),$(PNR_THREADS))
+	@if $(call changed,$(ECO_COUNT_CLEAR_FINAL)/lc_top.sha256) || [ ! -f $(ECO_COUNT_CLEAR_FINAL)/lc_top.odb ]; then \
+	  echo "eco count_clear: final"; \
+	  $(call eco_count_clear_stage,$(FLOW_DIR)/final.tcl,$(ECO_COUNT_CLEAR_PNR)/17_eco.odb,$(ECO_COUNT_CLEAR_FINAL)/lc_top,17_final) && \
+	  $(call keep,$(ECO_COUNT_CLEAR_FINAL)/lc_top.sha256); \
+	fi
+	@$(call digest,$(ECO_COUNT_CLEAR_FINAL)/gds.sha256,$(ECO_COUNT_CLEAR_FINAL)/lc_top.def $(FINAL_GDS_INPUTS) $(SLICE_GDS) $(SLICE_VIEWS)/lc_slice.lef,)
+	@if $(call changed,$(ECO_COUNT_CLEAR_FINAL)/gds.sha256) || [ ! -f $(ECO_COUNT_CLEAR_FINAL)/lc_top.gds ]; then \
+	  echo "eco count_clear: gds"; \
+	  klayout -zz -r $(FLOW_DIR)/merge_gds.py \
+	    -rd def_file=$(ECO_COUNT_CLEAR_FINAL)/lc_top.def -rd out=$(ECO_COUNT_CLEAR_FINAL)/lc_top.gds \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_list=$(TECH_DIR)/lefs.txt \
+	    -rd cell_gds='$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds)' \
+	    -rd block_lefs='$(SLICE_VIEWS)/lc_slice.lef' -rd block_gds='$(SLICE_GDS)' -rd allow_empty='fakeram.*' \
+	    > $(ECO_COUNT_CLEAR_PNR)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_COUNT_CLEAR_PNR)/logs/gds.log; exit 1; }; \
+	  $(call keep,$(ECO_COUNT_CLEAR_FINAL)/gds.sha256); \
+	fi
+	@tail -n 4 $(ECO_COUNT_CLEAR_PNR)/reports/17_eco.rpt
+	@echo "eco count_clear: $(ECO_COUNT_CLEAR_FINAL)/lc_top.gds"
+
+# Sign-off of the changed top against release 1.2's
+eco-count-clear-signoff:
+	signoff run signoff/lc_top.eco1.toml $(SIGNOFF_VARS) -D eco_build=$(ECO_COUNT_CLEAR) --out $(ECO_COUNT_CLEAR_SIGNOFF) $(SIGNOFF_FLAGS)
+.PHONY: eco-count-clear-signoff
