@@ -485,7 +485,7 @@ removal). Hold repair takes the endpoints under the margin plus 1 ps and aims
 each of them 1 ps further. A cell that the repair only moved goes back, the
 new and resized cells are legalized with every other cell locked, and the
 nets whose pins changed lose their wires and are routed again incrementally.
-If the router stops on a pin with no access point (DRT-1231), every signal
+If the router stops on a pin with no access point, every signal
 net is routed again from its guides once. Fill goes back, the routing is
 checked again, and the stage extracts and reports the figures before and
 after with the cells added, resized, removed and moved back and the nets
@@ -510,7 +510,7 @@ into the first bus stage, write data of the target SRAMs and scan inputs. In
 round 6 of run r17, with a 10 ps margin, the stage was asked for 3 endpoints
 and added 1,049 buffers and resized 153 cells. Port buffers were not yet
 kept then, and one that the repair had resized (``input7999``) was left off
-the rows, so the stage stopped at the placement check (DPL-0033). On the
+the rows, so the stage stopped at its placement check. On the
 released top at a 10 ps margin, with 2 endpoints under it, the former call
 adds 1,069 buffers. The present one adds 21, for the 26 endpoints under its
 11 ps target.

@@ -245,7 +245,7 @@ if {$repair_setup || $repair_hold || $broken > 0} {
   global_route -end_incremental -congestion_report_file $congestion
   route_overflow $congestion
 
-  # The router can stop on a pin without access point (DRT-1231) on a net
+  # The router can stop on a pin without access point on a net
   # that the repair did not touch. It is then run once more with every
   # signal wire taken off and the guides kept.
   set route_options [list -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt \

@@ -396,7 +396,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congest
 route_overflow $::env(REPORT_DIR)/congestion_patch.rpt
 
 # Detailed route
-# The router can stop on a pin without access point (DRT-1231) on a net that
+# The router can stop on a pin without access point on a net that
 # the patch did not touch. That net's wire is then taken off as well and the
 # route run again, up to three times.
 set route_options [list -output_drc $::env(REPORT_DIR)/patch_route_drc.rpt \

@@ -154,5 +154,5 @@ final netlist equal to the new synthesis, with no point left undecided. The
 frozen check passes with the 151 removed cells as its only exceptions. Its
 figures are recorded in ``runs/signoff.csv`` under ``lc_top-eco1``.
 
-The router's fallback for a pin without access point (DRT-1231) was not
+The router's fallback for a pin without access point was not
 needed in this run, so it is untried.
