@@ -120,3 +120,21 @@ eco-count-clear: eco-count-clear-cones
 eco-count-clear-signoff:
 	signoff run signoff/lc_top.eco1.toml $(SIGNOFF_VARS) -D eco_build=$(ECO_COUNT_CLEAR) --out $(ECO_COUNT_CLEAR_SIGNOFF) $(SIGNOFF_FLAGS)
 .PHONY: eco-count-clear-signoff
+
+# Picture of the changed top, with the cells that the patch added marked.
+# It is drawn from a copy of the DEF without its wires, so that the marks
+# show.
+ECO_COUNT_CLEAR_IMAGE := doc/images/lc_top_eco_count_clear.png
+.PHONY: eco-count-clear-image
+eco-count-clear-image:
+	@test -f $(ECO_COUNT_CLEAR_FINAL)/lc_top.def || { echo "FAIL no layout of the change; make eco-count-clear first"; exit 1; }
+	@mkdir -p $(ECO_COUNT_CLEAR_PNR)/logs
+	awk '/^(SPECIAL)?NETS /{skip=1} !skip{print} /^END (SPECIAL)?NETS/{skip=0}' \
+		$(ECO_COUNT_CLEAR_FINAL)/lc_top.def > $(ECO_COUNT_CLEAR_FINAL)/cells_only.def
+	LEVEL=lc_top PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) TECH_TCL=$(TECH_TCL) \
+	SLICE_VIEWS=$(SLICE_VIEWS) CORNER=SS IMAGE_DEF=$(ECO_COUNT_CLEAR_FINAL)/cells_only.def IMAGE_DIE=1 \
+	IMAGE_FILE=$(ECO_COUNT_CLEAR_FINAL)/routed_die.png QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_splash $(FLOW_DIR)/image.tcl > $(ECO_COUNT_CLEAR_PNR)/logs/image.log 2>&1
+	python3 scripts/mark_cells.py $(ECO_COUNT_CLEAR_FINAL)/lc_top.def $(ECO_COUNT_CLEAR_FINAL)/routed_die.png \
+		--prefix count_clear_ --caption 'count_clear: {count} cells added' --output $(ECO_COUNT_CLEAR_FINAL)/marked.png
+	convert $(ECO_COUNT_CLEAR_FINAL)/marked.png -resize 640 -colors 64 PNG8:$(ECO_COUNT_CLEAR_IMAGE)
