@@ -188,3 +188,76 @@ max = 175
 [[goal]]
 figure = "nets_rerouted"
 max = 700
+
+# Mutants of the changed logic, each planted in the patched sources, which the
+# bench must catch (tests/cases/count_clear_faults)
+
+[[fault]]
+name = "clear_swapped"
+build = "patch -p0 -d build/eco/count_clear/src < tests/cases/count_clear_faults/clear_swapped.patch"
+fails = "bench"
+
+[[fault]]
+name = "est_clear_ignored"
+build = "patch -p0 -d build/eco/count_clear/src < tests/cases/count_clear_faults/est_clear_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "est_clear_on_read"
+build = "patch -p0 -d build/eco/count_clear/src < tests/cases/count_clear_faults/est_clear_on_read.patch"
+fails = "bench"
+
+[[fault]]
+name = "est_in_lost_at_clear"
+build = "patch -p0 -d build/eco/count_clear/src < tests/cases/count_clear_faults/est_in_lost_at_clear.patch"
+fails = "bench"
+
+[[fault]]
+name = "est_in_not_cleared"
+build = "patch -p0 -d build/eco/count_clear/src < tests/cases/count_clear_faults/est_in_not_cleared.patch"
+fails = "bench"
+
+[[fault]]
+name = "est_out_lost_at_clear"
+build = "patch -p0 -d build/eco/count_clear/src < tests/cases/count_clear_faults/est_out_lost_at_clear.patch"
+fails = "bench"
+
+[[fault]]
+name = "est_out_not_cleared"
+build = "patch -p0 -d build/eco/count_clear/src < tests/cases/count_clear_faults/est_out_not_cleared.patch"
+fails = "bench"
+
+[[fault]]
+name = "est_unobserved_lost_at_clear"
+build = "patch -p0 -d build/eco/count_clear/src < tests/cases/count_clear_faults/est_unobserved_lost_at_clear.patch"
+fails = "bench"
+
+[[fault]]
+name = "est_unobserved_not_cleared"
+build = "patch -p0 -d build/eco/count_clear/src < tests/cases/count_clear_faults/est_unobserved_not_cleared.patch"
+fails = "bench"
+
+[[fault]]
+name = "identifier_of_1_2"
+build = "patch -p0 -d build/eco/count_clear/src < tests/cases/count_clear_faults/identifier_of_1_2.patch"
+fails = "bench"
+
+[[fault]]
+name = "rej_clear_drops_pair"
+build = "patch -p0 -d build/eco/count_clear/src < tests/cases/count_clear_faults/rej_clear_drops_pair.patch"
+fails = "bench"
+
+[[fault]]
+name = "rej_clear_ignored"
+build = "patch -p0 -d build/eco/count_clear/src < tests/cases/count_clear_faults/rej_clear_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "rej_clear_on_read"
+build = "patch -p0 -d build/eco/count_clear/src < tests/cases/count_clear_faults/rej_clear_on_read.patch"
+fails = "bench"
+
+[[fault]]
+name = "rej_lost_at_clear"
+build = "patch -p0 -d build/eco/count_clear/src < tests/cases/count_clear_faults/rej_lost_at_clear.patch"
+fails = "bench"

@@ -77,12 +77,19 @@
        // Unmapped addresses, including aliases of mapped ones in the upper bits
 --- /dev/null
 +++ tb/lc_top_count_clear.svh
-@@ -0,0 +1,238 @@
+@@ -0,0 +1,290 @@
 +// Count registers that a host write clears (release 1.3), included in the bench class
 +
 +    localparam int REJECT_FIRST = 64 + 20;
 +    localparam int REJECT_SECOND = 128 + 21;
 +    localparam int WATCHED_PAIR = 128 + 7;
++    localparam int COUNTED_PAIR = 5;
++
++    // The count that a collision trial watches
++    localparam int KIND_REJECT = 0;
++    localparam int KIND_UNOBSERVED = 1;
++    localparam int KIND_IN = 2;
++    localparam int KIND_OUT = 3;
 +
 +    // Count fields that a write clears
 +    function logic [31:0] cleared_bits(logic [11:0] address);
@@ -93,13 +100,38 @@
 +      return 32'h0;
 +    endfunction
 +
-+    // Count of the second event in a trial: rejects, or pairs not observed
-+    function int trial_count(bit estimator, logic [31:0] value);
-+      return estimator ? int'(value[29:20]) : int'(value[15:0]);
++    // Count of the trial's kind: rejects, or pairs not observed, in tolerance
++    // or out of it
++    function int trial_count(int kind, logic [31:0] value);
++      case (kind)
++        KIND_REJECT: return int'(value[15:0]);
++        KIND_UNOBSERVED: return int'(value[29:20]);
++        KIND_IN: return int'(value[9:0]);
++        default: return int'(value[19:10]);
++      endcase
 +    endfunction
 +
-+    function logic [11:0] trial_address(bit estimator);
-+      return estimator ? A_EST_COUNTS : A_REFIT_REJECTS;
++    // Bits of the register that a trial of this kind must leave at 0
++    function logic [31:0] other_counts(int kind);
++      case (kind)
++        KIND_REJECT: return 32'h0;
++        KIND_UNOBSERVED: return 32'h000F_FFFF;
++        KIND_IN: return 32'h3FFF_FC00;
++        default: return 32'h3FF0_03FF;
++      endcase
++    endfunction
++
++    function logic [11:0] trial_address(int kind);
++      return kind == KIND_REJECT ? A_REFIT_REJECTS : A_EST_COUNTS;
++    endfunction
++
++    function string trial_name(int kind);
++      case (kind)
++        KIND_REJECT: return "REFIT_REJECTS";
++        KIND_UNOBSERVED: return "EST_COUNTS (not observed)";
++        KIND_IN: return "EST_COUNTS (in tolerance)";
++        default: return "EST_COUNTS (out of tolerance)";
++      endcase
 +    endfunction
 +
 +    // The register clock stops at its next rising edge and restarts after the
@@ -111,17 +143,34 @@
 +
 +    // Every trial starts from a core reset at the same phase of both clocks, so
 +    // the two count events fall on the same core cycles after the trigger.
-+    // Refit trials reject pairs 84 and 149 in turn. Estimator trials leave pair
-+    // 135 of an idle slice as not observed twice, each after 1,024 cycles.
-+    task start_trial(input bit estimator);
++    // Refit trials reject pairs 84 and 149 in turn. Not-observed trials leave
++    // pair 135 of an idle slice as not observed twice, each after 1,024 cycles.
++    // In- and out-of-tolerance trials judge pair 5 of slice 0, whose target
++    // the test loaded before, on frames at the full rate that start at the
++    // same cycle in every trial, against a tolerance that every estimate meets
++    // or none does. Only the sample values differ between trials.
++    task start_trial(input int kind);
++      traffic_off(0);
 +      @(negedge clk_reg);
 +      hold_register_clock(0);
 +      core_reset(12);
 +      wait_core(8);
-+      if (estimator) begin
++      if (kind == KIND_UNOBSERVED) begin
 +        reg_write(A_CTRL, 32'h0);
 +        reg_write(A_EST_DWELL_KCYCLES, 32'h1);
 +        reg_write(A_REFIT_CMD, WATCHED_PAIR);
++        reg_write(A_CTRL, 32'h1);
++      end
++      else if (kind != KIND_REJECT) begin
++        reg_write(A_CTRL, 32'h0);
++        reg_write(A_EST_FRAMES, 32'd2);
++        reg_write(A_EST_TOL, kind == KIND_IN ? 32'hFFFF : 32'h0);
++        reg_write(A_EST_DWELL_FRAMES, 32'd64);
++        reg_write(A_EST_DWELL_KCYCLES, 32'd1);
++        reg_write(A_REFIT_CMD, COUNTED_PAIR);
++        tags_clear(0);
++        tags_add(0, COUNTED_PAIR);
++        frame_traffic(0, RATE_FULL, 0);
 +        reg_write(A_CTRL, 32'h1);
 +      end
 +      else begin
@@ -132,15 +181,15 @@
 +    endtask
 +
 +    // One access, held back by the given number of core cycles after the trigger
-+    task collision_trial(input bit estimator, input int hold, input bit write, output logic [31:0] value);
++    task collision_trial(input int kind, input int hold, input bit write, output logic [31:0] value);
 +      logic err;
-+      start_trial(estimator);
++      start_trial(kind);
 +      hold_register_clock(hold);
-+      reg_access(write, trial_address(estimator), write ? random32() : 32'h0, value, err);
++      reg_access(write, trial_address(kind), write ? random32() : 32'h0, value, err);
 +      if (err !== 1'b0)
-+        fail($sformatf("access to 0x%03h in a count trial answered with reg_err", trial_address(estimator)));
++        fail($sformatf("access to 0x%03h in a count trial answered with reg_err", trial_address(kind)));
 +      if (write)
-+        reg_read(trial_address(estimator), value);
++        reg_read(trial_address(kind), value);
 +    endtask
 +
 +    // Smallest hold at which a read already counts the second event. One trial
@@ -148,7 +197,7 @@
 +    // exactly where a single read after some longer hold would. Single reads
 +    // then bisect the gap between the last read without the event and the first
 +    // with it.
-+    task find_second_event(input bit estimator, output int visible_hold);
++    task find_second_event(input int kind, output int visible_hold);
 +      logic [31:0] value;
 +      int origin;
 +      int reach;
@@ -158,23 +207,23 @@
 +      int middle;
 +      int deadline;
 +      visible_hold = -1;
-+      start_trial(estimator);
++      start_trial(kind);
 +      reach = 0;
 +      below = -1;
 +      deadline = core_cycle + 8000;
 +      hold_register_clock(0);
 +      origin = core_cycle;
 +      forever begin
-+        reg_read(trial_address(estimator), value);
-+        if (trial_count(estimator, value) >= 2 || core_cycle > deadline)
++        reg_read(trial_address(kind), value);
++        if (trial_count(kind, value) >= 2 || core_cycle > deadline)
 +          break;
 +        below = reach;
 +        hold_register_clock(0);
 +        reach = core_cycle - origin;
 +      end
-+      if (trial_count(estimator, value) != 2) begin
++      if (trial_count(kind, value) != 2) begin
 +        fail($sformatf("count trial: 0x%03h reads 0x%08h, not a count of 2, %0d cycles after the trigger",
-+                       trial_address(estimator), value, reach));
++                       trial_address(kind), value, reach));
 +        return;
 +      end
 +      if (below < 0) begin
@@ -186,8 +235,8 @@
 +      high = reach;
 +      while (high - low > 1) begin
 +        middle = (low + high) / 2;
-+        collision_trial(estimator, middle, 1'b0, value);
-+        if (trial_count(estimator, value) >= 2)
++        collision_trial(kind, middle, 1'b0, value);
++        if (trial_count(kind, value) >= 2)
 +          high = middle;
 +        else
 +          low = middle;
@@ -199,15 +248,15 @@
 +    // meets the event at one hold less than the first read that counts it. A
 +    // write there must leave a count of 1, as must any earlier write after the
 +    // first event, and any later write a count of 0.
-+    task count_collision(input bit estimator);
++    task count_collision(input int kind);
 +      logic [31:0] value;
 +      int visible_hold;
 +      int meet;
 +      int expected;
 +      string name;
 +      string results;
-+      name = estimator ? "EST_COUNTS" : "REFIT_REJECTS";
-+      find_second_event(estimator, visible_hold);
++      name = trial_name(kind);
++      find_second_event(kind, visible_hold);
 +      if (visible_hold < 0)
 +        return;
 +      meet = visible_hold - 1;
@@ -215,15 +264,15 @@
 +               name, visible_hold, meet);
 +      results = "";
 +      for (int hold = meet - 2; hold <= meet + 2; hold++) begin
-+        collision_trial(estimator, hold, 1'b1, value);
-+        results = {results, $sformatf(" %0d", trial_count(estimator, value))};
++        collision_trial(kind, hold, 1'b1, value);
++        results = {results, $sformatf(" %0d", trial_count(kind, value))};
 +        expected = hold <= meet ? 1 : 0;
-+        if (trial_count(estimator, value) != expected)
++        if (trial_count(kind, value) != expected)
 +          fail($sformatf("%s write at hold %0d, where a write at %0d meets the second event, left a count of %0d, expected %0d (reads 0x%08h)",
-+                         name, hold, meet, trial_count(estimator, value), expected, value));
-+        if (estimator && value[19:0] != 20'h0)
-+          fail($sformatf("EST_COUNTS reads 0x%08h after a count trial with idle slices", value));
-+        if (!estimator && int'(value[23:16]) != REJECT_SECOND)
++                         name, hold, meet, trial_count(kind, value), expected, value));
++        if ((value & other_counts(kind)) != 32'h0)
++          fail($sformatf("%s trial: EST_COUNTS reads 0x%08h, with another count above 0", name, value));
++        if (kind == KIND_REJECT && int'(value[23:16]) != REJECT_SECOND)
 +          fail($sformatf("REFIT_REJECTS reads 0x%08h after a write near the reject of pair %0d", value, REJECT_SECOND));
 +      end
 +      $display("count_clear: %s writes at holds %0d to %0d left the counts%s", name, meet - 2, meet + 2, results);
@@ -313,6 +362,9 @@
 +      wait_core(50);
 +
 +      // A count event in the cycle of the clear
-+      count_collision(1'b0);
-+      count_collision(1'b1);
++      count_collision(KIND_REJECT);
++      count_collision(KIND_UNOBSERVED);
++      count_collision(KIND_IN);
++      count_collision(KIND_OUT);
++      traffic_off(0);
 +    endtask
