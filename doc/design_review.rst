@@ -10,7 +10,7 @@ specification and the test or run that shows it. Rows R13 to R17 come from
 a second reading of the plan.
 
 The testbench runs named below run in CI (``make test``, through sign-off's
-``bench`` check on the RTL) and again in the closing run (run r18), where
+``bench`` check on the RTL) and again in the closing run (run r19), where
 sign-off's ``gatesim`` check repeats every run on the synthesized and on
 the final netlist of each level, from three random starts and from all
 ones. Those starts also fill both SRAM models and every register with
@@ -79,7 +79,7 @@ random contents or ones before the reset acts.
      - testbench run ``reset_core`` in mid-refit and mid-traffic, on the RTL
        and, by sign-off's ``gatesim`` check, on the final netlists from three
        random starts and from all ones, which fill the profile SRAMs and the
-       valid maps before reset (run r18).
+       valid maps before reset (run r19).
 
        Testbench run ``stale_memory``, in which the SRAM models take chosen
        contents from the run's plusargs before the first reset: every factor
@@ -90,12 +90,12 @@ random contents or ones before the reset acts.
        read 0. The first committed profile of each slice must then give the
        model's samples, the stale row must be seen to change at least 95% of
        the samples of tags still not loaded, and ``REFIT_CMD`` on a pair never
-       committed must give the stale target's factor. The run passed on the
-       RTL and on the synthesized and final netlists of release 1.2 from
-       three random starts and from all ones (2026-12-23,
-       ``build/signoff/r6-gates``, with coverage and mutants in
-       ``build/signoff/r6-cover``), and in the slice's sign-off on the
-       slice's synthesized and final netlists (``build/signoff/r6-slice-gates``). It fails on a copy of the RTL whose core
+       committed must give the stale target's factor. In the release run of
+       1.3 (run r19) it passed in sign-off's ``bench`` group on the RTL and
+       in its ``gatesim`` group on the synthesized and final netlists from
+       three random starts and from all ones, in each of the three sign-off
+       runs: ``lc_top`` (release 1.2's top), ``lc_top-eco1`` (release 1.3's
+       top) and ``lc_slice`` (the slice's netlists within the top's bench). It fails on a copy of the RTL whose core
        reset sets the valid maps or a loaded bit, and with a target SRAM model
        that ignores its plusarg. The factor contents cannot be seen at the
        ports of a correct design, so only the run on the copy with set valid
@@ -118,7 +118,7 @@ random contents or ones before the reset acts.
      - SRAMs side by side, SRAM region at most 84 um tall, top aspect ratio
        at most 1.15.
      - floorplan check (``scripts/check_floorplan.py``) in CI and in the
-       closing run's ``check-floorplan`` (run r18); the top's outline goal
+       closing run's ``check-floorplan`` (run r19); the top's outline goal
        of 40,520 um2 in its sign-off
    * - R9
      - The top's share of the impaired-sample budget (94 ps) was below a
@@ -129,7 +129,7 @@ random contents or ones before the reset acts.
        ps each way. The scan enable, which crosses the die to all four
        slices, is taken at 70% and no earlier than 2% (run r14).
      - the top's sign-off timing of its port paths and flat timing across
-       both levels (``make flat-timing``), both in the closing run (run r18)
+       both levels (``make flat-timing``), both in the closing run (run r19)
    * - R10
      - A unit-by-unit estimate gave 15,500 to 22,700 cells per slice, and the
        multiplier parameter can only lower the count.
@@ -137,7 +137,7 @@ random contents or ones before the reset acts.
      - Count at the first synthesis, size the inverse-CDF table from its
        accuracy target, and correct the planned size rather than pad.
      - first-synthesis cell count per unit (run r01); the size check of
-       each level's sign-off against the corrected planned sizes (run r18)
+       each level's sign-off against the corrected planned sizes (run r19)
    * - R11
      - A slice receiving a valid sample in every cycle held the single refit
        engine on its row write, so no other slice was refit.
@@ -162,7 +162,7 @@ random contents or ones before the reset acts.
        synchronous as well as release.
      - testbench runs ``reset_core``, ``reset_reg`` and ``reset_bus`` with the
        exact cycle numbers of the interface's reset table; the crossings
-       check of the top's sign-off (run r18), which finds each raw reset only
+       check of the top's sign-off (run r19), which finds each raw reset only
        at its synchronizer
    * - R14
      - An idle slice produced no tapped frames, so the frame limit of R5
@@ -207,6 +207,6 @@ random contents or ones before the reset acts.
      - Each clock domain has its own scan enable (``scan_en``,
        ``scan_en_bus``, ``scan_en_reg``), timed to its own clock, as the
        chains already were.
-     - the top's sign-off timing in mode ``shift`` and ``func`` (run r18);
+     - the top's sign-off timing in mode ``shift`` and ``func`` (run r19);
        the scan shift check of every chain of both final netlists
-       (``make final-checks``, run r18)
+       (``make final-checks``, run r19)

@@ -521,14 +521,15 @@ buffers took up to 0.75 ps off endpoints that the repair had not touched,
 and the repaired endpoints came out up to 1.4 ps under the repair's own
 figure once extracted, since the repair times its new nets without wires.
 
-The demonstration (``make eco-demo-top``, in ``build/eco-demo-top``, run on
-23 December 2026) builds the top around the released slice from a copy of
+The demonstration (``make eco-demo-top``, in ``build/eco-demo-top``) builds the top around the released slice from a copy of
 ``flow/`` without the hold repair of the clock-tree and route stages
 (placement keeps its own). Its filled layout misses hold at FF by 2.3 ps,
 with 489 endpoints under the 5 ps margin, 38 of them under zero, and 553
 under the stage's 6 ps target. The stage's figures below come from the
 router's timer on its extraction, for the former and the present script on
-the same ``16_fill`` layout.
+the same ``16_fill`` layout. The present script's column and its sign-off
+are those of the release run of 1.3 (run r19, on a clean clone); the former
+script's column comes from a run in the working tree before it.
 
 .. list-table::
    :header-rows: 1
@@ -582,18 +583,55 @@ removes no cell. ``make eco-demo-top`` ends with it. A first whole run, made
 with ``--record`` to enter the variant's figures in ``runs/signoff.csv``, took
 20 minutes and gave SIGNOFF PASS with antenna, rebuilt, faults and record not
 applicable. The run of ``make eco-demo-top`` itself then took 19 minutes and
-passed all 31 checks, the record among them. Sign-off counts 549
+passed all 31 checks, the record among them, and in run r19 it passed the
+same 31 checks on a clean clone in 11 minutes. Sign-off counts 549
 cells added, 26 resized, 18 moved, none removed and 1,145 nets rerouted. The
 18 moved cells are resized hold buffers that legalization shifted, which is
 why placement is not frozen.
 
 ``make eco-demo`` shows the stage on a slice built without hold repair at
 the placement, clock-tree and route stages. With the former script (run r10)
-436 buffers took its hold at FF from -18.3 ps to +11.2 ps, and it has not
-been run again with the present one. Setup and electrical repair in this
+436 buffers took its hold at FF from -18.3 ps to +11.2 ps. With the present
+one (run r19), 164 buffers for the 114 endpoints under the target took it
+from -17.1 ps to +6.4 ps, and sign-off (``lc_slice-eco``) passed with +4.3
+ps of hold at FF. Setup and electrical repair in this
 stage have run on no layout, because no build missed them, and one repair
 round can still stop short of its margin, which the stage then reports as
 missed.
+
+Functional ECO on a signed-off layout
+-------------------------------------
+
+A late change of the RTL is made on a released layout without placing or
+routing it again, as release 1.3 does for the top (``eco/count_clear``,
+whose change note gives the figures). One make target per change runs these
+steps in the change's own build folder, and leaves ``rtl/``, ``tb/`` and
+the base build as they are:
+
+#. The change's patches apply to copies of ``rtl/``, ``tb/`` and
+   ``design.json``, and the copy of the RTL is synthesized with the level's
+   own settings.
+#. ``scripts/eco_cones.py`` compares the released synthesis with the new
+   one, root by root (register inputs, outputs, macro pins), over the same
+   register outputs and ports, and writes the fan-in cone of every root
+   that changed. Roots with at most 32 leaves are compared over every value
+   of their leaves and the rest over random patterns. The set of changed
+   roots must equal the list that the change's make file gives.
+#. Stage ``16_patch`` (``scripts/eco_patch.tcl``) reads the released
+   ``17_eco`` database, adds the cones' gates as new cells, joins each cone
+   leaf to the layout's net of the same register output or port, moves the
+   changed roots onto the cones and sweeps the gates left without loads
+   (never a register, macro, port buffer, clock-tree cell, tap or fill
+   cell). Only the new cells are legalized, with every start cell locked,
+   and only the nets whose pins changed are routed again, incrementally.
+#. The ECO stage (``17_eco``) repairs timing where the margins are missed,
+   and the final stage and the GDS merge run as in the base flow.
+
+The change's sign-off configuration freezes ports, pins, pin order,
+outline, clock tree and placement against the released layout, names the
+removed cells under ``except``, and holds the change note's figures as
+goals. Its equivalence check proves the final netlist against the new
+synthesis.
 
 GDS and views
 -------------

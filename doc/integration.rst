@@ -13,7 +13,16 @@ Views
 
 ``make handoff`` writes every view from the signed-off layouts into
 ``build/handoff``, with a manifest (``MANIFEST.tsv``) that lists each file
-and where it came from.
+and where it came from. That is release 1.2. Release 1.3, the one to
+integrate, is the same slice with the changed top of the count_clear ECO
+(``doc/releases.rst``): ``make eco-count-clear-handoff`` writes it into
+``build/eco/count_clear/handoff`` with the same files, and
+``make eco-count-clear-check-handoff`` shows the slice's files and the top's
+LEF and pin order to be release 1.2's byte for byte (run r19). A chip
+already laid out with release 1.2's abstract takes 1.3 without a change of
+floorplan or routing to the block; its timing must be redone with 1.3's
+Liberty, whose port figures differ from 1.2's by up to 2.25 ps. Software
+tells the two apart by ``ID`` (0x4C430001 and 0x4C430002).
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +112,9 @@ the remaining spread is given with the release figures below.
 Insertion delay from each clock pin to the registers. The slice's figures
 are its Liberty's clock-tree path arcs, earliest to latest at 40 ps input
 transition; the top's are sign-off's mean clock arrival at the registers of
-each clock, with the slices' registers included for ``clk_core`` (ps, run
-r18):
+each clock, with the slices' registers included for ``clk_core`` (ps,
+release 1.3 in run r19; release 1.2's top read 258.9, 191.9 and 154.1 for
+``clk_core``, and the same for the other clocks to 0.1 ps):
 
 .. list-table::
    :header-rows: 1
@@ -118,9 +128,9 @@ r18):
      - 101.1 to 118.3
      - 82.1 to 97.8
    * - ``lc_top``, ``clk_core``
-     - 258.9
-     - 191.9
-     - 154.1
+     - 259.1
+     - 192.0
+     - 154.2
    * - ``lc_top``, ``clk_bus``
      - 176.8
      - 134.4
@@ -409,8 +419,10 @@ covered them.
 Figures of the release run
 --------------------------
 
-The figures come from the release run (run r18). A second build of the
-same commit in another build folder gave the same layouts and figures.
+The figures come from the release run of 1.3 (run r19), for release 1.3's
+top; its slice is 1.2's, and the figures of 1.2's top are in
+``doc/releases.rst``. Run r18's second build of release 1.2 in another build
+folder gave the same layouts and figures.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +444,7 @@ same commit in another build folder gave the same layouts and figures.
      - setup +30.0 ps (SS), hold +8.5 ps (FF)
    * - ``clk_core`` arrival spread over all registers
      - 8.5 ps (SS), 7.5 ps (FF)
-     - 26.6 ps (SS), 13.0 ps (FF)
+     - 26.6 ps (SS), 12.7 ps (FF)
    * - power on the workload, TT (estimate)
      - 19.9 mW
      - 111.2 mW, slices included
@@ -444,7 +456,7 @@ same commit in another build folder gave the same layouts and figures.
      - 1.256% VDD, 1.153% VSS
    * - static drop, own check with the slices' current spread (estimate)
      - 
-     - 0.591% VDD, 0.743% VSS
+     - 0.591% VDD, 0.743% VSS, on release 1.2's top (not run on 1.3's)
 
 Not signed off or only estimated
 --------------------------------
@@ -452,11 +464,14 @@ Not signed off or only estimated
 - Everything that rests on the SRAMs' typical-only views, as above.
 - The top's sign-off reads the slices through their Liberty views, which
   are timed from sign-off's extraction and agree with the slice's layout
-  within 2 ps at its ports (``make check-handoff``, run r18). Flat timing of
-  both netlists covers the rest (+30.0 ps setup at SS, +8.5 ps hold at FF).
+  within 2 ps at its ports (``make check-handoff``, run r19). Flat timing of
+  both netlists covers the rest (+30.0 ps setup at SS, +8.5 ps hold at FF,
+  run r19 on release 1.3's top).
 - Power and current come from one workload of the testbench at TT.
 - DRC runs on a sample of windows at each level (36 of 63 in the slice, 84 of
-  420 in the top), with four further draws at each level (run r18).
+  420 in the top), with four further draws at each level (run r18) and
+  four on release 1.3's top (run r19). Sign-off's reports do not name the
+  windows a draw took, so the windows checked in all are not known.
 - Hold at FF is thin at both levels (the release figures above).
 - The four-state reset check covers the control outputs only.
 - Scan covers shift only, with no capture mode and no patterns.

@@ -1,6 +1,76 @@
 Releases
 ========
 
+1.3
+---
+
+Release 1.3 is the slice of release 1.2 with a changed top. It carries one
+functional change, requested by host software: a write of any value to
+``EST_COUNTS`` clears the estimator's three outcome counts, a write to
+``REFIT_REJECTS`` clears the reject count and keeps the last rejected pair,
+and ``ID`` reads 0x4C430002 (1.2: 0x4C430001). ``doc/interface.rst`` gives
+the behaviour, the outcome of a count event in the cycle of a clear, and
+which release carries which.
+
+The change was made on release 1.2's routed and filled top, with its
+placement frozen (``eco/count_clear``): its cones were synthesized with the
+top's own settings and patched into the layout, 250 cells added and 151
+removed, 593 nets routed again, no cell moved and no flop, port, SRAM,
+constraint or clock changed. The slice's GDS, views and places are those of
+1.2, byte for byte.
+
+The release run (run r19) rebuilt release 1.2 from a clean clone of commit
+8c281c7 with an empty build folder and home folder, byte for byte as a
+rebuild of 1.2's commit, made the ECO, and signed off::
+
+    make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8
+    make eco-count-clear PNR_THREADS=8
+    make eco-count-clear-signoff SIGNOFF_FLAGS=--record
+    make handoff
+    make check-handoff
+    make eco-count-clear-handoff
+    make eco-count-clear-check-handoff
+    signoff run signoff/LEVEL.toml -D build=build --release ...
+
+``lc_slice``, ``lc_top`` and the changed top (``lc_top-eco1``) ended SIGNOFF
+PASS, also with ``--release``. The changed top's frozen check passed with
+the 151 removed cells as its only exceptions, and its equivalence check
+proved the final netlist against the new synthesis. A fault check added
+after run r19 plants 14 mutants of the change, all of which the bench of
+commit 59be364 catches; that commit's release chain passed again on a clean
+clone (run r19b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2 top
+     - 1.3 top
+   * - setup slack, func, SS / TT / FF
+     - +30.0 / +145.6 / +197.9 ps
+     - +30.0 / +145.1 / +197.8 ps
+   * - hold slack, func, SS / TT / FF
+     - +22.8 / +12.9 / +8.5 ps
+     - +22.8 / +12.9 / +8.5 ps
+   * - flat timing, setup at SS / hold at FF
+     - +30.0 / +8.5 ps
+     - +30.0 / +8.5 ps
+   * - placed cells of its own, cell area
+     - 31,231, 4,537.6 um2
+     - 31,330, 4,544.1 um2
+   * - power on the workload, TT (estimate)
+     - 111.23 mW
+     - 111.24 mW
+
+Hand-off of 1.3 (``make eco-count-clear-handoff``, in
+``build/eco/count_clear/handoff``): the slice's files and the top's LEF and
+pin order are 1.2's byte for byte. The top's stand-alone SDCs hold 1.2's
+commands and figures, but the port delays of ``clk_core`` and ``clk_bus``
+count from another reference register, the one nearest the changed layout's
+mean clock arrival. The top's netlists, GDS, Liberty and SPEF are new; its
+port figures moved by up to 2.25 ps from 1.2's (``nbr_in`` setup at SS).
+Everything listed as open for 1.2 stays open.
+
 1.2
 ---
 

@@ -297,3 +297,57 @@ each run that decided something.
      - 0
      - 0
      - 31,231 placed cells, 77.1%
+   * - :doc:`r19_release_1_3`
+     - 8c281c7, clean clone
+     - lc_slice
+     - sign-off, also with --release, SIGNOFF PASS; DEF equal to release 1.2's
+     - +30.6 / 0 (SS)
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 13,351 placed cells, 58.6%
+   * - :doc:`r19_release_1_3`
+     - 8c281c7, clean clone
+     - lc_top (release 1.2's top)
+     - sign-off, also with --release, SIGNOFF PASS; DEF equal to release 1.2's
+     - +30.0 / 0 (SS)
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 31,231 placed cells, 77.1%
+   * - :doc:`r19_release_1_3`
+     - 8c281c7, clean clone; ECO count_clear on release 1.2's routed top
+     - lc_top-eco1 (release 1.3's top)
+     - sign-off, also with --release, SIGNOFF PASS; frozen placement, 250 cells added, 151 removed, 593 nets rerouted; hand-off checks pass
+     - +30.0 / 0 (SS)
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 31,330 placed cells, 77.1%
+   * - :doc:`r19_release_1_3`
+     - 8c281c7, clean clone, make eco-demo
+     - lc_slice
+     - ECO stage on a slice without hold repair, SIGNOFF PASS
+     - +36.7 / 0 (SS)
+     - +4.3 (FF), -17.1 before the ECO
+     - 0
+     - 0
+     - 164 hold buffers for 114 endpoints
+   * - :doc:`r19_release_1_3`
+     - 8c281c7, clean clone, make eco-demo-top
+     - lc_top
+     - ECO stage on a top without hold repair, SIGNOFF PASS
+     - +31.2 / 0 (SS)
+     - +3.3 (FF), -2.3 before the ECO
+     - 0
+     - 0
+     - 549 hold buffers for 553 endpoints
+   * - :doc:`r19_release_1_3`
+     - 59be364, clean clone (run r19b)
+     - lc_top-eco1
+     - sign-off with 14 planted faults, also with --release
+     - +30.0 / 0 (SS)
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 31,330 placed cells, 77.1%

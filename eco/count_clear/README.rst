@@ -113,7 +113,8 @@ holds the layout to.
 Results
 -------
 
-The patch removed 150 of the predicted gates and one gate that the route
+The figures are those of the release run (run r19); the layout is the same
+in every run of the patch so far. The patch removed 150 of the predicted gates and one gate that the route
 repair of release 1.2 had rebuilt from the other two (``remap12084``). These
 151 cells are listed under ``except`` in the sign-off configuration
 (``signoff/lc_top.eco1.toml``). The 593 rerouted nets are the 250 new nets, the
@@ -147,8 +148,9 @@ stage found nothing to repair.
 Sign-off
 --------
 
-``signoff/lc_top.eco1.toml`` passes whole (SIGNOFF PASS) on this layout, with
-the patched bench in the bench and gate simulation groups. The equivalence
+``signoff/lc_top.eco1.toml`` passes whole (SIGNOFF PASS), also with
+``--release``, on this layout (runs r19 and r19b), with the patched bench in
+the bench and gate simulation groups. The equivalence
 check proved all 5,166 registers, 702 outputs and 794 macro inputs of the
 final netlist equal to the new synthesis, with no point left undecided. The
 frozen check passes with the 151 removed cells as its only exceptions. Its
@@ -156,3 +158,30 @@ figures are recorded in ``runs/signoff.csv`` under ``lc_top-eco1``.
 
 The router's fallback for a pin without access point was not
 needed in this run, so it is untried.
+
+Tests of the change
+-------------------
+
+The bench patch (``tb.patch``) adds the run ``count_clear``: ``ID`` reads
+0x4C430002; each count register is cleared by writes of any value while the
+other register and the last pair and outcome stay as they were; counting
+starts again from 0; and for each of the four counts (rejects, and pairs in
+tolerance, out of tolerance and not observed) a write is moved one core
+cycle at a time across the count's second event, by holding the register
+clock, so that one write meets the event in the cycle of its clear and
+leaves a count of 1, as the specification asks, the writes before it 1 and
+the writes after it 0. The read-only register test now expects those two
+registers to clear.
+
+Sign-off's mutant draw is random and need not touch the changed lines, so
+the 14 mutants of the change are planted as sign-off faults
+(``tests/cases/count_clear_faults``, under ``[[fault]]`` in
+``signoff/lc_top.eco1.toml``), each of which the bench must fail: each
+of the three estimator counts left out of its clear, each of the four
+counts losing its event in the clear's cycle, either clear ignored, the two
+clears swapped, a read clearing either register, a clear dropping the last
+rejected pair, and ``ID`` at release 1.2's value. The first bench missed
+the in- and out-of-tolerance outcomes lost at a clear, since its collision
+trials timed only a not-observed outcome; with trials for those outcomes
+all 14 are caught (run r19, "Mutants of the changed logic").
+

@@ -18,69 +18,99 @@ pictures of both levels after routing.
 
 ## Status
 
-Release 1.2. Both levels are **signed off**: the release run (run r18) on a
-clean clone of commit 2a3a4e8 with an empty build folder ended SIGNOFF PASS
-for `lc_slice` and `lc_top` with the locked limits, in `make signoff` (23
-minutes on 8 router threads) and with `--release`, every own check passed,
-and `signoff/pending` is empty. `make handoff` builds every view and
-`make check-handoff` passes every check. Release 1.2 differs from 1.1 (run
-r16) in its layer RC, now at a fixed point with the layouts that it makes,
-in stage margins set by one rule from the release run's own correlation
-(run r17), in the top's port buffers, held beside their ports after
-placement, in sign-off's build folder, which `BUILD` now sets, and in a
-testbench of the slice on its own ports (`doc/releases.rst`). The RTL is
-frozen at commit 65223b1. Later commits change documents and run records,
-and move the slice's port budgets, unchanged, into a file that the ECO
-demonstration's configuration shares (commit b3d819d, run r18). Figures that rest on the SRAMs' typical-only views are estimates.
+Release 1.3. It is the slice of release 1.2 with a changed top: a host
+write clears the estimator's and the refit engine's counts, and `ID` reads
+0x4C430002 (`doc/interface.rst`, count registers). The change was patched
+into release 1.2's routed and filled top by the count_clear ECO
+(`eco/count_clear`), with the placement frozen: 250 cells added, 151
+removed, 593 nets routed again, no cell moved, and no port, flop, SRAM,
+constraint or clock changed. All three configurations are **signed off**:
+the release run (run r19) on a clean clone of commit 8c281c7 with an empty
+build folder and an empty home folder rebuilt release 1.2 byte for byte as
+a rebuild of its commit 2a3a4e8, ended SIGNOFF PASS for `lc_slice`,
+`lc_top` (release 1.2's top) and `lc_top-eco1` (release 1.3's top) with the
+locked limits, also with `--release`, and passed every own check, both
+hand-off checks and both ECO demonstrations; `signoff/pending` is empty.
+Sign-off's fault check then found two mutants of the change that the bench
+missed; commit 59be364 adds the 14 mutants as faults with a bench that
+catches all of them, and its release chain passed again on a clean clone
+(run r19b). `rtl/` and `constraints/` are release 1.2's (RTL frozen at
+65223b1); release 1.3's RTL is `rtl/` with `eco/count_clear/rtl.patch`.
+Figures that rest on the SRAMs' typical-only views are estimates. The
+figures below are run r19's; where the two tops differ, the table gives
+1.3's and names 1.2's.
 
-| target | limit | lc_slice | lc_top | run |
+| target | limit | lc_slice | lc_top (release 1.3) | run |
 |---|---|---|---|---|
-| core clock, setup at SS, func | 941.176 ps, slack >= 0 | +30.6 ps | +30.0 ps | r18, sign-off, extracted, 5% derates |
-| hold at FF, func | slack >= 0 | +8.5 ps | +8.5 ps | r18, sign-off |
-| scan shift at 100 MHz, setup at SS | slack >= 0 | +4,405 ps | +643 ps | r18, sign-off |
-| flat timing across both levels | slack >= 0 | | setup +30.0 ps (SS), hold +8.5 ps (FF) | r18, own check |
-| throughput | 1000 samples per 1000 cycles | 1000 | 1000 | r18, testbench workload |
-| latency, link sum to impaired sample | at most 8 cycles | 8 | 8 | r18, testbench workload |
-| cells, synthesized | planned 12,200 and 20,200 (first estimated 26,000 and 13,000) | 12,161 | 20,228 of its own; 68,849 in all | r18, sign-off size |
-| cells, placed | about 117,000 in all (first estimate) | 13,351 | 31,231 of its own; 84,635 in all | r18 |
-| SRAMs | 14 | 3 (256x32) | 2 (256x128); 14 in all | r18 |
-| die area | 5,641 and 40,520 um2 | 5,640.7 um2 (67.392 x 83.700 um) | 40,519.8 um2 (203.904 x 198.720 um) | r18, sign-off goals |
-| floorplan | near-square, 2x2, 54% at start, channels at most 12 um | 53.7% at the floorplan | aspect 1.026; channels 11.66 and 11.34 um | r18, floorplan check |
-| routing layers | M1-M5; M1-M7 with M8-M9 for power | M2-M5 | M2-M7, supply to M9 | r18, sign-off |
-| static IR drop (estimate) | 2% per rail, shared 0.3% and 1.7% | 0.143% VDD, 0.151% VSS | 1.256% VDD, 1.153% VSS by sign-off; 0.591% and 0.743% by `make ir-spread` | r18 (grid of run r11) |
-| SLVT share of placed cells | at most 28% | 9.3% | 4.6% | r18, own check |
-| DRC and LVS | no error beyond a stock block's | pass | pass | r18, sign-off (DRC on sampled windows, see below) |
-| layer RC against a fit of the release layouts | within 5% per fitted layer (own tolerance) | largest 1.4% (M4 capacitance), both levels fitted together | | r18, `make handoff` |
-| global route against signed-off slack | mean 15 ps, 95th percentile 35 ps | 1.9 and 4.1 ps | 3.1 and 8.6 ps | r18, own check, 1,000 worst clk_core endpoints |
-| stage margins | set from the run's own correlation, and met | derived and met | derived and met | r18, `make margins-derived stage-margins` |
-| line and branch coverage | at least 90% | 99.1% and 98.5% | 99.6% and 99.2% | r18, sign-off |
-| mutants caught, all and control | 85% and 70% | 100% and 95% (93.3% and 85% at `--release`, top bench only) | 100% and 95% | r18, sign-off |
-| power on the workload at TT (estimate) | | 19.9 mW | 111.2 mW, slices included | r18, sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | r18, also with `--release` |
+| core clock, setup at SS, func | 941.176 ps, slack >= 0 | +30.6 ps | +30.0 ps (1.2: +30.0) | r19, sign-off, extracted, 5% derates |
+| hold at FF, func | slack >= 0 | +8.5 ps | +8.5 ps (1.2: +8.5) | r19, sign-off |
+| scan shift at 100 MHz, setup at SS | slack >= 0 | +4,405 ps | +643 ps | r19, sign-off |
+| flat timing across both levels | slack >= 0 | | setup +30.0 ps (SS), hold +8.5 ps (FF), for both tops | r19, own check |
+| throughput | 1000 samples per 1000 cycles | 1000 | 1000 | r19, testbench workload |
+| latency, link sum to impaired sample | at most 8 cycles | 8 | 8 | r19, testbench workload |
+| cells, synthesized | planned 12,200 and 20,200 (first estimated 26,000 and 13,000) | 12,161 | 20,118 of its own (1.2: 20,228); 68,739 in all | r19, sign-off size |
+| cells, placed | about 117,000 in all (first estimate) | 13,351 | 31,330 of its own (1.2: 31,231); 84,734 in all | r19 |
+| SRAMs | 14 | 3 (256x32) | 2 (256x128); 14 in all | r19 |
+| die area | 5,641 and 40,520 um2 | 5,640.7 um2 (67.392 x 83.700 um) | 40,519.8 um2 (203.904 x 198.720 um) | r19, sign-off goals |
+| floorplan | near-square, 2x2, 54% at start, channels at most 12 um | 53.7% at the floorplan | aspect 1.026; channels 11.66 and 11.34 um | r19, floorplan check |
+| routing layers | M1-M5; M1-M7 with M8-M9 for power | M2-M5 | M2-M7, supply to M9 | r19, sign-off |
+| static IR drop (estimate) | 2% per rail, shared 0.3% and 1.7% | 0.143% VDD, 0.151% VSS | 1.256% VDD, 1.153% VSS by sign-off; 0.591% and 0.743% by `make ir-spread` on 1.2's top | r19 (grid of run r11) |
+| SLVT share of placed cells | at most 28% | 9.3% | 4.7% (1.2: 4.6%) | r19, own check |
+| DRC and LVS | no error beyond a stock block's | pass | pass | r19, sign-off (DRC on sampled windows, see below) |
+| functional ECO on the routed top | frozen ports, pins, pin order, outline, clock tree, placement; cells and nets within the change note's bounds | | 250 added (at most 300), 151 removed (175), 0 moved (0), 593 nets rerouted (700); frozen check passes with the 151 removed cells as its exceptions | r19, sign-off of `lc_top-eco1` |
+| equivalence of the changed top | proved, no undecided point | | 702 outputs, 5,166 registers, 794 macro inputs proved against the new synthesis | r19, sign-off |
+| layer RC against a fit of the release layouts | within 5% per fitted layer (own tolerance) | largest 1.4% (M4 capacitance), both levels fitted together | | r19, `make handoff` (release 1.2's layouts) |
+| global route against signed-off slack | mean 15 ps, 95th percentile 35 ps | 1.9 and 4.1 ps | 3.1 and 8.6 ps on 1.2's top | r19, own check, 1,000 worst clk_core endpoints |
+| stage margins | set from the run's own correlation, and met | derived and met | derived and met on 1.2's top | r19, `make margins-derived stage-margins` |
+| line and branch coverage | at least 90% | 99.1% and 98.5% | 99.6% and 99.2% | r19, sign-off |
+| mutants caught, all and control | 85% and 70% | 100% and 95% (93.3% and 85% at `--release`, top bench only) | 100% and 95%; 14 of 14 planted mutants of the change (commit 59be364) | r19, sign-off; r19b, faults |
+| power on the workload at TT (estimate) | | 19.9 mW | 111.2 mW, slices included | r19, sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (`lc_top-eco1`; 1.2's `lc_top` too) | r19, also with `--release`; r19b |
 
-Closed: both levels signed off from a clean build with the flow as
-delivered, in the default build folder and in another (run r18); the layer
+Closed: release 1.3's top signed off on release 1.2's routed layout with
+its placement frozen, every planted mutant of the change caught, and its
+hand-off shown equal to 1.2's where the change must leave it (runs r19 and
+r19b); both levels of release 1.2 rebuilt byte for byte and signed off from
+a clean build with the flow as delivered (run r19), also in another build
+folder (run r18); the ECO stage's hold repair at the top, now in proportion
+to the failing endpoints, shown on a top and a slice built without hold
+repair and signed off against their frozen starts (run r19); wrong SRAM
+contents at power-up (design review R6) in the bench and gate-level groups
+of every sign-off (run r19); the layer
 RC at a fixed point with the release layouts and every stage margin derived
 from the release run's correlation and met at both levels (runs r17 and
 r18); the hand-off views of both levels, each passing its check, with the
 slice's Liberty timed from sign-off's extraction (runs r14, r15 and r18);
 the top's drop under sign-off's model of a hardened slice, met by pairing
 the M6 and M8 straps on the slice rows' pin middles and doubling the M7 and
-M9 straps (run r11, from 2.84% to 1.26%); the scripted ECO stage, shown
-repairing a slice that misses hold and signed off against its frozen start
-(runs r10 and r18); coverage and mutants in CI.
+M9 straps (run r11, from 2.84% to 1.26%); coverage and mutants in CI, for
+the changed top too.
 
 Open and known weaknesses:
 
-- The ECO stage did not serve the top when asked for hold. In a round of
-  run r17 whose detailed-route hold margin was 10 ps, the top's filled
-  layout read 9.76 ps at FF; the stage's hold repair inserted 1,049 hold
-  buffers for 3 endpoints and left a resized port buffer off the rows
-  (DPL-0033). The released margins leave the ECO stage idle at both levels,
-  and the stage is shown working only on the slice (run r10, and `make
-  eco-demo` in run r18, which passed only after its configuration took the
-  slice's shared port budgets; the release clone's own demonstration
-  failed sign-off's sdc check on the scan-enable budget).
+- The functional ECO is shown on one change. Its cone comparison is
+  exhaustive only for roots of at most 32 leaves and rests on 524,288
+  random patterns for the others (sign-off's equivalence of the final
+  netlist is a full proof); it copies each changed cone whole from the new
+  synthesis, where sharing more of the start layout's gates would add
+  fewer cells; and the router's fallback for a pin without access point
+  has never been needed, so it is untried (run r19).
+- The top's stand-alone SDCs of release 1.3 name other reference registers
+  for `clk_core` and `clk_bus` than 1.2's (the registers nearest the mean
+  clock arrival moved by fractions of a ps), and its port figures moved by
+  up to 2.25 ps (`nbr_in` setup at SS) for a cause that was not traced
+  (run r19).
+- Flat timing, clock arrivals and the SLVT share of release 1.3's top were
+  run by hand in the release clone; `make signoff` runs them, and the
+  spread drop, global-route correlation and stage margins, on release 1.2's
+  layouts only.
+- In the ECO demonstrations sign-off reads less hold at FF than the stage's
+  own timer (+3.3 against +5.6 ps at the top, +4.3 against +6.4 ps at the
+  slice); both pass. The stage's 1 ps guard on hold comes from the top's
+  demonstration alone.
+- A count's wrap at its largest value in the cycle of a clear, and wrong
+  SRAM contents shifted in through scan, are not run. The stale-memory run
+  loads one chosen word into every address of each SRAM.
 - Placement takes the clock tree's margins instead of margins from its own
   figures, which swung by tens of ps between rounds with the other margins
   and the slices' views (run r17). The hold floor of 10 ps at the clock
@@ -99,7 +129,10 @@ Open and known weaknesses:
   GDS outside it (run r18). `make signoff` refuses such a `BUILD`.
 - DRC runs on a sample of 10 um windows at each level (36 of the slice's 63,
   84 of the top's 420); four further draws with `--seed` at each level are
-  listed in run r18. Windows that no draw took are not checked.
+  listed in run r18, and four on release 1.3's top in run r19. Sign-off's
+  reports do not name the windows a draw took, so how many windows all
+  draws took together is not known. Windows that no draw took are not
+  checked.
 - The SRAMs have typical-only timing views and no layout, so SRAM paths,
   SRAM power and the drop are estimates, and their layout must come from
   elsewhere before a chip-level DRC or LVS.
@@ -130,13 +163,11 @@ Open and known weaknesses:
   `nbr_out` known after each reset; the data outputs are not checked.
 - Fast-corner hold is thin, and thinner than in release 1.1 since the
   margins follow the correlation: +8.5 ps in the slice alone, at the top
-  and in flat timing (run r18).
+  and in flat timing, for both tops (runs r18 and r19).
 - The bus budgets of two abutted blocks (450 ps outside delay each way) are
   not a split of one period: the chip must time the abutted `nbr_out` to
   `nbr_in` path with both blocks' views (see the integration notes).
 - Scan covers shift only: no capture mode and no test patterns.
-- A gate-level run that loads chosen wrong SRAM contents after reset is not
-  run (design review, R6).
 
 ## Layout of the repository
 
@@ -149,6 +180,7 @@ Open and known weaknesses:
 | `tb/` | self-checking testbenches of `lc_top` and of `lc_slice` on its own ports |
 | `tests/` | model tests, unit benches, test inputs (`cases/`) |
 | `constraints/` | SDC of each level and mode |
+| `eco/` | each functional ECO on a released layout: change note, RTL and bench patches, make targets |
 | `flow/` | technology set-up and the layout stages |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
@@ -168,8 +200,10 @@ The test command, which CI runs on every landing, is
 
 It runs the model tests, the unit benches of the generator and the refit
 core, the sign-off command's lock, design, bench, coverage and mutant checks
-at both levels, the scan shift and four-state reset checks and their bad
-cases, the bad cases of the timing, layer RC and hand-off checks, both levels through
+at both levels and on the changed top of the count_clear ECO, the scan shift
+and four-state reset checks and their bad cases, the bad cases of the
+timing, layer RC and hand-off checks and of the comparison between two
+releases' hand-offs, both levels through
 placement, the equivalence of the placed slice with its RTL, the early
 sign-off of both placed levels and the floorplan check.
 
@@ -197,7 +231,25 @@ GDS.
 build the hand-off views of both levels, the flow's baseline and a manifest
 in `build/handoff` after `make signoff`, and hold each view to what sign-off
 judged (`doc/integration.rst` lists them, `doc/flow.rst` describes the
-flow). `make eco-demo` shows the ECO stage on a slice built without hold
-repair, views included (runs r10 and r18), `make correlation-split-lc_top`
+flow). `make eco-demo` and `make eco-demo-top` show the ECO stage on a
+slice and on a top built without hold repair, views included (runs r10,
+r18 and r19), `make correlation-split-lc_top`
 splits the global route's difference to sign-off into clock, cell and wire,
 and `make ir-split` splits the top's drop into its parts (run r11).
+
+### Release 1.3: the count_clear ECO
+
+After `make signoff`, in the same build folder:
+
+    make eco-count-clear
+    make eco-count-clear-signoff
+    make handoff
+    make eco-count-clear-handoff
+    make eco-count-clear-check-handoff
+
+patch the change into release 1.2's routed top (`build/eco/count_clear`,
+`eco/count_clear/README.rst` gives the steps and the change note), sign it
+off as `lc_top-eco1` (`build/signoff/lc_top-eco1`), build release 1.3's
+hand-off beside release 1.2's and check it, with the comparison between the
+two. `make eco-count-clear-image` draws the changed top with the new cells
+marked (`doc/images/lc_top_eco_count_clear.png`).
