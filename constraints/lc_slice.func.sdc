@@ -1,9 +1,24 @@
 # Levanter-LC slice, functional mode (ps, fF)
 
-# Core clock
+# Speed grade
+# These are release 1.3's values. A speed grade is named in LC_GRADE (the
+# flow's environment, or the variables of the grade's sign-off modes), and
+# its file constraints/GRADE.tcl then sets its own.
 # 1/1.0625 GHz is 941.17647 ps; the period is rounded down to the
-# femtosecond, so that it is at most the locked 0.941176 ns
+# femtosecond, so that it is at most the locked 0.941176 ns. The port split
+# gives the top the first share of the period before an input pin, and the
+# slice the rest; an output leaves the slice within the period less the
+# output share. Link sums and impaired samples have shares of their own.
 set core_period 941.176
+set slice_input_share 0.6
+set slice_output_share 0.7
+set slice_link_share 0.6
+set slice_sample_share 0.7
+if {[info exists ::env(LC_GRADE)] && $::env(LC_GRADE) ne ""} {
+    source constraints/$::env(LC_GRADE).tcl
+}
+
+# Core clock
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
@@ -31,17 +46,17 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
-set slice_input [expr {0.6 * $core_period}]
-set slice_output [expr {0.7 * $core_period}]
+set slice_input [expr {$slice_input_share * $core_period}]
+set slice_output [expr {$slice_output_share * $core_period}]
 
 # Link sum
 set link_ports [get_ports {lnk_valid lnk_i[*] lnk_q[*] lnk_ant[*] lnk_tag[*]}]
-set_input_delay {*}$core_clock -max $slice_input $link_ports
+set_input_delay {*}$core_clock -max [expr {$slice_link_share * $core_period}] $link_ports
 set_input_delay {*}$core_clock -min 0 $link_ports
 
 # Impaired sample
 set sample_ports [get_ports {imp_valid imp_i[*] imp_q[*] imp_ant[*]}]
-set_output_delay {*}$core_clock -max $slice_output $sample_ports
+set_output_delay {*}$core_clock -max [expr {$slice_sample_share * $core_period}] $sample_ports
 set_output_delay {*}$core_clock -min 0 $sample_ports
 
 # Factor write

@@ -1,9 +1,19 @@
 # Levanter-LC top, functional mode (ps, fF)
 
-# Clocks
+# Speed grade
+# These are release 1.3's values. A speed grade is named in LC_GRADE (the
+# flow's environment, or the variables of the grade's sign-off modes), and
+# its file constraints/GRADE.tcl then sets its own.
 # 1/1.0625 GHz is 941.17647 ps; the period is rounded down to the
-# femtosecond, so that it is at most the locked 0.941176 ns
+# femtosecond, so that it is at most the locked 0.941176 ns. Every
+# set_max_delay of both modes takes one bound, below the core period.
 set core_period 941.176
+set max_delay_bound 900
+if {[info exists ::env(LC_GRADE)] && $::env(LC_GRADE) ne ""} {
+    source constraints/$::env(LC_GRADE).tcl
+}
+
+# Clocks
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
@@ -107,7 +117,7 @@ set_input_delay {*}$register_clock -min 0 [get_ports scan_en_reg]
 # Each reset port is asynchronous and enters only its own synchronizer, so we
 # bound the wire to it instead of timing it to a clock.
 set reset_ports [get_ports {rst_core_n rst_bus_n rst_reg_n}]
-set_max_delay 900 -ignore_clock_latency -from $reset_ports
+set_max_delay $max_delay_bound -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Register handshake crossings
@@ -115,7 +125,7 @@ set_false_path -hold -from $reset_ports
 # synchronizers, and acknowledge and read data cross back the same way. We
 # bound each crossing below one core period so that held data arrives before
 # its synchronized strobe.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $max_delay_bound -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $max_delay_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

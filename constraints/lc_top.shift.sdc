@@ -1,5 +1,15 @@
 # Levanter-LC top, scan shift mode (ps, fF)
 
+# Speed grade
+# These are release 1.3's values. A speed grade is named in LC_GRADE (the
+# flow's environment, or the variables of the grade's sign-off modes), and
+# its file constraints/GRADE.tcl then sets its own.
+# Every set_max_delay of both modes takes one bound, below the core period.
+set max_delay_bound 900
+if {[info exists ::env(LC_GRADE)] && $::env(LC_GRADE) ne ""} {
+    source constraints/$::env(LC_GRADE).tcl
+}
+
 # Clocks
 # Every clock shifts at 100 MHz from its own port.
 set shift_period 10000
@@ -69,13 +79,13 @@ set_output_delay {*}$register_clock -min 0 $register_outputs
 # Each reset port is asynchronous and enters only its own synchronizer, so we
 # bound the wire to it instead of timing it to a clock.
 set reset_ports [get_ports {rst_core_n rst_bus_n rst_reg_n}]
-set_max_delay 900 -ignore_clock_latency -from $reset_ports
+set_max_delay $max_delay_bound -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Register handshake crossings
 # The clocks stay asynchronous in shift, and functional paths between them are
 # bounded as in the functional mode.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $max_delay_bound -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $max_delay_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

@@ -1,12 +1,18 @@
-# Settings of the top shared by its own sign-off and its ECOs'
+# Settings of the top shared by the sign-off of each speed grade and its
+# ECOs'. Each configuration sets in [vars] its grade (empty for release 1.3's
+# 1.0625 GHz), which the constraints read as LC_GRADE, and the slice that the
+# top holds: the build folder of its layout and views (slice_build) and its
+# sign-off run (slice_run).
 
 [[mode]]
 name = "func"
 sdc = ["constraints/lc_top.func.sdc"]
+vars = { LC_GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/lc_top.shift.sdc"]
+vars = { LC_GRADE = "$grade" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -18,10 +24,10 @@ model = ["sim/fakeram7_256x32.v"]
 
 [[macro]]
 name = "lc_slice"
-lef = "$build/lc_slice/pnr/views/lc_slice.lef"
-gds = "$build/lc_slice/final/lc_slice.gds"
-lib = { slow = "$build/lc_slice/pnr/views/lc_slice_SS.lib", typical = "$build/lc_slice/pnr/views/lc_slice_TT.lib", fast = "$build/lc_slice/pnr/views/lc_slice_FF.lib" }
-report = "$build/signoff/lc_slice/report.json"
+lef = "$slice_build/lc_slice/pnr/views/lc_slice.lef"
+gds = "$slice_build/lc_slice/final/lc_slice.gds"
+lib = { slow = "$slice_build/lc_slice/pnr/views/lc_slice_SS.lib", typical = "$slice_build/lc_slice/pnr/views/lc_slice_TT.lib", fast = "$slice_build/lc_slice/pnr/views/lc_slice_FF.lib" }
+report = "$slice_run/report.json"
 
 # The strap is tied off at the ASIC; its arrival is budgeted at 20%.
 [[timing.port]]

@@ -6,6 +6,9 @@ name = "lc_top-eco"
 # ECO stage repaired is in its own folder (eco_build). Either is given with -D.
 [vars]
 build = "build"
+grade = ""
+slice_build = "$build"
+slice_run = "$build/signoff/lc_slice"
 eco_build = "build/eco-demo-top"
 
 [files]

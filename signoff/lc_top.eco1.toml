@@ -6,6 +6,9 @@ design = "$eco_build/lc_top.json"
 # 1.2's, from the base build; the changed top is in the ECO's build folder.
 [vars]
 build = "build"
+grade = ""
+slice_build = "$build"
+slice_run = "$build/signoff/lc_slice"
 eco_build = "build/eco/count_clear"
 
 [files]

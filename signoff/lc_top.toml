@@ -4,6 +4,9 @@ design = "design.json"
 # The build folder; another is given with -D build=FOLDER
 [vars]
 build = "build"
+grade = ""
+slice_build = "$build"
+slice_run = "$build/signoff/lc_slice"
 
 [files]
 synth = "$build/lc_top/synth/lc_top.v"
