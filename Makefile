@@ -4,6 +4,15 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DEFAULT_GOAL := all
 
+# A speed grade other than release 1.3's builds in a folder of its own
+# (mk/grade.mk), and every tool that reads the constraints finds the grade in
+# LC_GRADE.
+GRADE ?=
+ifneq ($(GRADE),)
+BUILD ?= build/$(GRADE)
+endif
+export LC_GRADE := $(GRADE)
+
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TECH_DIR := $(BUILD)/tech
@@ -22,6 +31,13 @@ check-build-folder:
 	esac
 
 include tools/tools.mk
+
+# Speed grades: sources and settings
+include mk/grade.mk
+
+# Sign-off configuration of each level, and of each level at a grade
+CONFIG_lc_slice := signoff/lc_slice$(if $(GRADE),-$(GRADE)).toml
+CONFIG_lc_top := signoff/lc_top$(if $(GRADE),-$(GRADE)).toml
 
 # Content digests
 # A stage runs only when the digest of its input files and settings differs
@@ -51,10 +67,13 @@ tech:
 $(TECH_DIR)/tech.tcl $(TECH_DIR)/tech.json $(TECH_DIR)/layer_rc.tcl: tech ;
 
 # Synthesis
-SLICE_SOURCES := $(sort $(wildcard rtl/common/*.v rtl/slice/*.v))
-TOP_SOURCES := $(sort $(wildcard rtl/common/*.v rtl/slice/*.v rtl/top/*.v))
+# A grade reads release 1.3's RTL from its patched copy.
+RTL_ROOT := $(if $(GRADE),$(BUILD)/src/rtl,rtl)
+SLICE_SOURCES := $(patsubst rtl/%,$(RTL_ROOT)/%,$(sort $(wildcard rtl/common/*.v rtl/slice/*.v)))
+TOP_SOURCES := $(patsubst rtl/%,$(RTL_ROOT)/%,$(sort $(wildcard rtl/common/*.v rtl/slice/*.v rtl/top/*.v)))
+GRADE_SDC_INPUTS := $(if $(GRADE),constraints/$(GRADE).tcl)
 SYNTH_INPUTS := tools/synth.tcl tools/tools.mk scripts/unit_counts.py scripts/check_vt_share.py \
-	/opt/signoff/sdc.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/tech.json $(TECH_DIR)/layer_rc.tcl
+	/opt/signoff/sdc.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/tech.json $(TECH_DIR)/layer_rc.tcl $(GRADE_SDC_INPUTS)
 
 # Cells by unit and the SLVT share of a synthesized level
 synth_counts = python3 scripts/unit_counts.py $(1)/$(2).v --depth 2 -o $(1)/unit_counts.txt \
@@ -75,7 +94,7 @@ TOP_SYNTH_OPTIONS = -resets 'rst_core_n rst_bus_n rst_reg_n' \
 
 synth: synth-lc_slice synth-lc_top
 
-synth-lc_slice: tech
+synth-lc_slice: tech grade-sources
 	@$(call digest,$(SLICE_SYNTH)/inputs.sha256,$(SLICE_SOURCES) $(SLICE_SDC) $(SYNTH_INPUTS),$(SYNTH_VERSION) $(SLICE_SYNTH_OPTIONS))
 	@if $(call changed,$(SLICE_SYNTH)/inputs.sha256); then \
 	  echo "synthesis of lc_slice"; \
@@ -84,7 +103,7 @@ synth-lc_slice: tech
 	  $(call keep,$(SLICE_SYNTH)/inputs.sha256); \
 	else echo "synth-lc_slice: up to date"; cat $(SLICE_SYNTH)/vt_share.txt; fi
 
-synth-lc_top: tech
+synth-lc_top: tech grade-sources
 	@$(call digest,$(TOP_SYNTH)/inputs.sha256,$(TOP_SOURCES) $(TOP_SDC) $(SYNTH_INPUTS) $(TOP_VIEWS),$(SYNTH_VERSION) $(TOP_SYNTH_OPTIONS))
 	@if $(call changed,$(TOP_SYNTH)/inputs.sha256); then \
 	  echo "synthesis of lc_top"; \
@@ -161,8 +180,8 @@ $(TOP_POWER_SOURCES): $(BUILD)/lc_top/final/lc_top.odb scripts/power_sources.py
 .PHONY: signoff
 signoff: check-build-folder route-lc_slice route-lc_top $(TOP_POWER_SOURCES)
 	@failed=""; \
-	signoff run signoff/lc_slice.toml $(SIGNOFF_VARS) --out $(BUILD)/signoff/lc_slice $(SIGNOFF_FLAGS) || failed="$$failed lc_slice"; \
-	signoff run signoff/lc_top.toml $(SIGNOFF_VARS) --out $(BUILD)/signoff/lc_top $(SIGNOFF_FLAGS) || failed="$$failed lc_top"; \
+	signoff run $(CONFIG_lc_slice) $(SIGNOFF_VARS) --out $(BUILD)/signoff/lc_slice $(SIGNOFF_FLAGS) || failed="$$failed lc_slice"; \
+	signoff run $(CONFIG_lc_top) $(SIGNOFF_VARS) --out $(BUILD)/signoff/lc_top $(SIGNOFF_FLAGS) || failed="$$failed lc_top"; \
 	for target in final-checks check-floorplan timing-checks; do $(MAKE) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
@@ -216,8 +235,8 @@ test: test-model test-units test-function
 
 # Early sign-off of each level on its placed layout
 early: place-lc_slice place-lc_top
-	signoff run signoff/lc_slice.toml $(SIGNOFF_VARS) --early $(BUILD)/lc_slice/pnr/10_detail_place.def --out $(SIGNOFF_OUT)/early-lc_slice
-	signoff run signoff/lc_top.toml $(SIGNOFF_VARS) --early $(BUILD)/lc_top/pnr/10_detail_place.def --out $(SIGNOFF_OUT)/early-lc_top
+	signoff run $(CONFIG_lc_slice) $(SIGNOFF_VARS) --early $(BUILD)/lc_slice/pnr/10_detail_place.def --out $(SIGNOFF_OUT)/early-lc_slice
+	signoff run $(CONFIG_lc_top) $(SIGNOFF_VARS) --early $(BUILD)/lc_top/pnr/10_detail_place.def --out $(SIGNOFF_OUT)/early-lc_top
 
 # What CI runs on every landing
 ci: test test-checks test-timing test-rcfit test-handoff test-eco-count-clear-handoff check-scan check-reset equiv-lc_slice-placed early

@@ -32,9 +32,11 @@ script_10_detail_place = $(FLOW_DIR)/detail_place.tcl
 
 # Inputs that every stage of a level reads
 # The layer RC is named apart, since tech.tcl holds only its path.
-common_inputs = $(FLOW_DIR)/stage.tcl $(TECH_TCL) $(dir $(TECH_TCL))layer_rc.tcl $(FLOW_DIR)/$(1)/settings.tcl $(wildcard $(FLOW_DIR)/$(1)/slice_array.tcl)
-timing_inputs = $(FLOW_DIR)/load_timing.tcl $(SDC_$(1))
-corner_inputs = $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/stage_report.tcl $(LAYOUT_HOOKS) $(SDC_$(1))
+# A speed grade adds its own settings and constraint values.
+common_inputs = $(FLOW_DIR)/stage.tcl $(TECH_TCL) $(dir $(TECH_TCL))layer_rc.tcl $(FLOW_DIR)/$(1)/settings.tcl $(wildcard $(FLOW_DIR)/$(1)/slice_array.tcl) \
+	$(if $(GRADE),$(FLOW_DIR)/$(1)/$(GRADE).tcl)
+timing_inputs = $(FLOW_DIR)/load_timing.tcl $(SDC_$(1)) $(GRADE_SDC_INPUTS)
+corner_inputs = $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/stage_report.tcl $(LAYOUT_HOOKS) $(SDC_$(1)) $(GRADE_SDC_INPUTS)
 extra_1_floorplan = $(FLOW_DIR)/$(1)/outline.tcl $(NETLIST_$(1))
 extra_7_global_place = $(timing_inputs)
 extra_9_repair = $(corner_inputs)
@@ -112,12 +114,12 @@ $(eval $(call level_rules,lc_top))
 # Sign-off's extraction of the routed slice, for its timing views
 SLICE_PARASITICS := $(SLICE_VIEWS)/signoff
 SLICE_PARASITICS_INPUTS := $(BUILD)/lc_slice/final/lc_slice.def $(BUILD)/lc_slice/final/lc_slice.gds \
-	signoff/lc_slice.toml signoff/lc_slice.limits.toml signoff/lc_slice.ports.toml
+	$(CONFIG_lc_slice) $(shell sed -n 's/^include = \[\(.*\)\]/\1/p' $(CONFIG_lc_slice) | tr -d '",')
 $(SLICE_PARASITICS)/parasitics/SS.spef: $(SLICE_PARASITICS_INPUTS) FORCE
 	@digest=$$({ cat $(filter-out FORCE,$^); signoff --version; } | sha256sum | cut -c1-64); \
 	if [ -f $@ ] && [ "$$digest" = "$$(cat $(SLICE_VIEWS)/parasitics.sha256 2>/dev/null)" ]; then exit 0; fi; \
 	rm -f $(SLICE_VIEWS)/parasitics.sha256; echo "lc_slice: sign-off parasitics"; \
-	signoff run signoff/lc_slice.toml -D build=$(BUILD) --only parasitics --out $(SLICE_PARASITICS) \
+	signoff run $(CONFIG_lc_slice) -D build=$(BUILD) --only parasitics --out $(SLICE_PARASITICS) \
 		> $(SLICE_VIEWS)/parasitics.log 2>&1 || { tail -n 20 $(SLICE_VIEWS)/parasitics.log; exit 1; }; \
 	for corner in $(VIEW_CORNERS); do \
 	  [ -s $(SLICE_PARASITICS)/parasitics/$$corner.spef ] || { echo "FAIL no $$corner parasitics from sign-off"; exit 1; }; \
@@ -133,7 +135,7 @@ $(SLICE_VIEWS)/lc_slice_$(1).lib: STAGE_SCRIPT := $(FLOW_DIR)/timing_model.tcl
 $(SLICE_VIEWS)/lc_slice_$(1).lib: STAGE_IN := $(SLICE_VIEW_DB)
 $(SLICE_VIEWS)/lc_slice_$(1).lib: STAGE_OUT :=
 $(SLICE_VIEWS)/lc_slice_$(1).lib: $(FLOW_DIR)/timing_model.tcl $(call common_inputs,lc_slice) \
-		$(FLOW_DIR)/load_timing.tcl $(VIEW_SDC_lc_slice) $(SLICE_VIEW_DB) \
+		$(FLOW_DIR)/load_timing.tcl $(VIEW_SDC_lc_slice) $(GRADE_SDC_INPUTS) $(SLICE_VIEW_DB) \
 		$(SLICE_PARASITICS)/parasitics/SS.spef FORCE
 	$$(run_stage)
 endef

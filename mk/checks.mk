@@ -62,8 +62,8 @@ check-scan-lc_slice check-scan-lc_top: check-scan-%:
 # holds the slice's netlist, its RTL the slice's RTL.
 RESETS_lc_slice := rst_n
 RESETS_lc_top := rst_core_n rst_reg_n rst_bus_n
-RESET_RTL_lc_slice := $(sort $(wildcard rtl/common/*.v rtl/slice/*.v)) $(SRAM_MODELS)
-RESET_RTL_lc_top := $(sort $(wildcard rtl/common/*.v rtl/slice/*.v rtl/top/*.v)) $(SRAM_MODELS)
+RESET_RTL_lc_slice := $(SLICE_SOURCES) $(SRAM_MODELS)
+RESET_RTL_lc_top := $(TOP_SOURCES) $(SRAM_MODELS)
 RESET_NETLIST_lc_slice ?= $(BUILD)/lc_slice/synth/lc_slice.v
 RESET_NETLIST_lc_top ?= $(BUILD)/lc_top/synth/lc_top.v $(RESET_NETLIST_lc_slice)
 RESET_SYNTH_lc_slice := $(CELL_MODELS) $(SRAM_MODELS) $(RESET_NETLIST_lc_slice)

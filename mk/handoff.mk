@@ -17,8 +17,8 @@ SIGNOFF_RUN_lc_top ?= $(BUILD)/signoff/lc_top
 # off its own top with the base's slice by setting the top's.
 HANDOFF_LAYOUT_lc_slice ?= $(BUILD)
 HANDOFF_LAYOUT_lc_top ?= $(BUILD)
-HANDOFF_CONFIG_lc_slice ?= signoff/lc_slice.toml
-HANDOFF_CONFIG_lc_top ?= signoff/lc_top.toml
+HANDOFF_CONFIG_lc_slice ?= $(CONFIG_lc_slice)
+HANDOFF_CONFIG_lc_top ?= $(CONFIG_lc_top)
 HANDOFF_DEFINES_lc_slice ?= --define build=$(BUILD)
 HANDOFF_DEFINES_lc_top ?= --define build=$(BUILD)
 final_layout = $(HANDOFF_LAYOUT_$(1))/$(1)/final/$(1)

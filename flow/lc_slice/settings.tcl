@@ -121,3 +121,10 @@ set image_width 1000
 # The last repair, on the filled layout, keeps the detailed route's margins.
 set setup_margin(eco) $setup_margin(detail_route)
 set hold_margin(eco) $hold_margin(detail_route)
+
+# Speed grade
+# A grade other than release 1.3's, named in LC_GRADE, sets its own values
+# after these, in flow/LEVEL/GRADE.tcl.
+if {[info exists ::env(LC_GRADE)] && $::env(LC_GRADE) ne ""} {
+  source [file join [file dirname [info script]] $::env(LC_GRADE).tcl]
+}

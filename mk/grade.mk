@@ -1,0 +1,45 @@
+# Speed grades
+# make GRADE=g1125 builds and signs off the 1.125 GHz grade in a build folder
+# of its own (build/g1125 unless BUILD is given). Release 1.3's grade, at
+# 1.0625 GHz, is the one built without GRADE. A grade takes:
+# - release 1.3's RTL and bench: rtl/ and tb/ with the patches of
+#   eco/count_clear applied, in $(BUILD)/src, and design files that name them;
+# - its constraints from the same SDC files, which read constraints/GRADE.tcl
+#   when LC_GRADE names the grade;
+# - the layout settings of flow/LEVEL/settings.tcl, which read
+#   flow/LEVEL/GRADE.tcl after their own;
+# - its sign-off configurations signoff/LEVEL-GRADE.toml.
+
+GRADE_SRC := $(BUILD)/src
+GRADE_PATCHES := $(wildcard eco/count_clear/*.patch)
+
+.PHONY: grade-sources
+
+ifneq ($(GRADE),)
+# The grade's clk_core period in ns, for its design files
+GRADE_PERIOD_NS := $(shell printf 'source constraints/$(GRADE).tcl\nputs [format %%.6f [expr {$$core_period / 1000.0}]]\n' | tclsh 2>&1)
+
+# Patched sources, rewritten only when their content changes, so that a
+# stage that reads them is redone only for a change of content
+grade-sources:
+	@test -f constraints/$(GRADE).tcl || { echo "FAIL no constraints/$(GRADE).tcl for GRADE=$(GRADE)"; exit 1; }
+	@rm -rf $(GRADE_SRC)/patched && mkdir -p $(GRADE_SRC)/patched
+	@cp -r rtl tb design.json designs $(GRADE_SRC)/patched/
+	@for patch in $(GRADE_PATCHES); do \
+	  patch -s -p0 -d $(GRADE_SRC)/patched < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; \
+	done
+	@python3 scripts/eco_design.py $(GRADE_SRC)/patched/design.json --sources $(GRADE_SRC) \
+		--clock clk_core=$(GRADE_PERIOD_NS) --output $(GRADE_SRC)/patched/lc_top.json
+	@python3 scripts/eco_design.py $(GRADE_SRC)/patched/designs/lc_slice.json --sources $(GRADE_SRC) \
+		--clock clk_core=$(GRADE_PERIOD_NS) --plusargs-from $(GRADE_SRC)/patched/design.json \
+		--output $(GRADE_SRC)/patched/lc_slice.json
+	@rsync -r --checksum --delete $(GRADE_SRC)/patched/rtl $(GRADE_SRC)/patched/tb $(GRADE_SRC)/
+	@for design in lc_top lc_slice; do \
+	  cmp -s $(GRADE_SRC)/patched/$$design.json $(GRADE_SRC)/$$design.json || \
+	    cp $(GRADE_SRC)/patched/$$design.json $(GRADE_SRC)/$$design.json; \
+	done
+	@echo "grade $(GRADE): release 1.3's sources in $(GRADE_SRC)"
+else
+grade-sources:
+	@true
+endif
