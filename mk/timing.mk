@@ -21,6 +21,9 @@ timing-checks: flat-timing clock-arrivals ir-spread correlation margins-derived 
 # earlier layout. Most nets would still be annotated from them, so we refuse
 # them by date.
 define fresh_parasitics
+if [ ! -f $(2) ]; then \
+  echo "FAIL no layout $(2)"; exit 1; \
+fi; \
 if [ ! $(1) -nt $(2) ]; then \
   echo "FAIL $(1) is missing or older than $(2)"; exit 1; \
 fi
@@ -34,6 +37,7 @@ endef
 FLAT_CORNERS := SS FF
 FLAT_UNANNOTATED_LIMIT ?= 10
 FLAT_PATH_COUNT ?= 10
+FLAT_LAYOUT_lc_top ?= $(BUILD)/lc_top/final/lc_top.def
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_CORNERS))
 
@@ -52,7 +56,7 @@ endef
 # A session passes on its exit status and its own pass line together.
 $(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%:
 	@mkdir -p $(TIMING_BUILD)/flat
-	@$(call fresh_parasitics,$(SIGNOFF_RUN_lc_top)/parasitics/$*.spef,$(BUILD)/lc_top/final/lc_top.def)
+	@$(call fresh_parasitics,$(SIGNOFF_RUN_lc_top)/parasitics/$*.spef,$(FLAT_LAYOUT_lc_top))
 	@$(call fresh_parasitics,$(SIGNOFF_RUN_lc_slice)/parasitics/$*.spef,$(BUILD)/lc_slice/final/lc_slice.def)
 	@log=$(TIMING_BUILD)/flat/$*.log; status=0; TIMEFORMAT="flat timing at $*: %R s"; \
 	time { $(call flat_session,$(call flat_inputs,$*),$*,$(TIMING_BUILD)/flat/$*.rpt,$$log) || status=1; }; \
@@ -300,6 +304,8 @@ flat_case = TOP_DESIGN=case_top SLICE_DESIGN=case_slice \
 MARGIN_CASE := $(TIMING_CASES)/stage_margins_bad
 
 test-timing: tech
+	@$(call timing_case,fresh_parasitics_bad,$(call fresh_parasitics,$(FLAT_CASE)/case_top.spef,$(FLAT_CASE)/absent.def))
+	@$(call timing_line,fresh_parasitics_bad,^FAIL no layout .*absent.def)
 	@$(call timing_case,flat_timing_bad,$(call flat_session,$(call flat_case,case_top.spef),SS,$(TIMING_CASES_BUILD)/flat_timing_bad.rpt,/dev/stdout))
 	@$(call timing_line,flat_timing_bad,^FAIL flat timing at SS: setup WNS -)
 	@$(call timing_line,flat_timing_bad,^FAIL flat timing at SS: drivers with loads but no parasitics 1, over the limit of 0)

@@ -156,6 +156,12 @@ final netlist equal to the new synthesis, with no point left undecided. The
 frozen check passes with the 151 removed cells as its only exceptions. Its
 figures are recorded in ``runs/signoff.csv`` under ``lc_top-eco1``.
 
+After sign-off, ``make eco-count-clear-signoff`` goes on with
+``make eco-count-clear-checks``, which runs flat timing at SS and FF, the
+top's clock arrivals and the SLVT share on the changed top, with their
+reports in ``build/eco/count_clear/timing`` and ``checks``. Release 1.3 ran
+these by hand (run r19).
+
 The router's fallback for a pin without access point was not
 needed in this run, so it is untried.
 

@@ -116,10 +116,36 @@ eco-count-clear: eco-count-clear-cones
 	@tail -n 4 $(ECO_COUNT_CLEAR_PNR)/reports/17_eco.rpt
 	@echo "eco count_clear: $(ECO_COUNT_CLEAR_FINAL)/lc_top.gds"
 
-# Sign-off of the changed top against release 1.2's
+# Sign-off of the changed top against release 1.2's, then the own checks of
+# the changed top. Both run, and make fails at the end if either failed.
 eco-count-clear-signoff:
-	signoff run signoff/lc_top.eco1.toml $(SIGNOFF_VARS) -D eco_build=$(ECO_COUNT_CLEAR) --out $(ECO_COUNT_CLEAR_SIGNOFF) $(SIGNOFF_FLAGS)
+	@failed=""; \
+	signoff run signoff/lc_top.eco1.toml $(SIGNOFF_VARS) -D eco_build=$(ECO_COUNT_CLEAR) --out $(ECO_COUNT_CLEAR_SIGNOFF) $(SIGNOFF_FLAGS) \
+	  || failed="$$failed lc_top-eco1"; \
+	$(MAKE) --no-print-directory eco-count-clear-checks || failed="$$failed eco-count-clear-checks"; \
+	if [ -n "$$failed" ]; then echo "eco count_clear sign-off: failed:$$failed"; exit 1; fi
 .PHONY: eco-count-clear-signoff
+
+# Own checks of the changed top
+# Flat timing and the top's clock arrivals read the changed top's sign-off
+# run with the base build's slice in place. The SLVT share is that of each
+# level's final layout. Every check runs, and make fails at the end if any
+# failed.
+ECO_COUNT_CLEAR_CHECKS := $(ECO_COUNT_CLEAR)/checks
+ECO_COUNT_CLEAR_CHECK_VARS = TIMING_BUILD=$(ECO_COUNT_CLEAR)/timing CHECKS_BUILD=$(ECO_COUNT_CLEAR_CHECKS) \
+	SIGNOFF_RUN_lc_top=$(ECO_COUNT_CLEAR_SIGNOFF) FLAT_LAYOUT_lc_top=$(ECO_COUNT_CLEAR_FINAL)/lc_top.def \
+	VT_DEF_lc_slice=$(BUILD)/lc_slice/final/lc_slice.def VT_DEF_lc_top=$(ECO_COUNT_CLEAR_FINAL)/lc_top.def VT_DEPENDS=
+
+.PHONY: eco-count-clear-checks
+eco-count-clear-checks:
+	@mkdir -p $(ECO_COUNT_CLEAR_CHECKS); failed=""; \
+	for target in $(addprefix flat-timing-,$(FLAT_CORNERS)) $(addprefix clock-arrivals-lc_top-,$(ARRIVAL_CORNERS)); do \
+	  $(MAKE) --no-print-directory $$target $(ECO_COUNT_CLEAR_CHECK_VARS) || failed="$$failed $$target"; \
+	done; \
+	$(MAKE) --no-print-directory check-vt-share $(ECO_COUNT_CLEAR_CHECK_VARS) | tee $(ECO_COUNT_CLEAR_CHECKS)/vt_share.txt \
+	  || failed="$$failed check-vt-share"; \
+	if [ -n "$$failed" ]; then echo "eco count_clear checks: failed:$$failed"; exit 1; fi; \
+	echo "eco count_clear checks: every check passed"
 
 # Picture of the changed top, with the cells that the patch added marked.
 # It is drawn from a copy of the DEF without its wires, so that the marks
