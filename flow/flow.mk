@@ -34,7 +34,7 @@ script_10_detail_place = $(FLOW_DIR)/detail_place.tcl
 # The layer RC is named apart, since tech.tcl holds only its path.
 # A speed grade adds its own settings and constraint values.
 common_inputs = $(FLOW_DIR)/stage.tcl $(TECH_TCL) $(dir $(TECH_TCL))layer_rc.tcl $(FLOW_DIR)/$(1)/settings.tcl $(wildcard $(FLOW_DIR)/$(1)/slice_array.tcl) \
-	$(if $(GRADE),$(FLOW_DIR)/$(1)/$(GRADE).tcl)
+	$(if $(GRADE),$(FLOW_DIR)/$(1)/$(GRADE).tcl $(wildcard $(FLOW_DIR)/$(1)/pins_release_*.csv))
 timing_inputs = $(FLOW_DIR)/load_timing.tcl $(SDC_$(1)) $(GRADE_SDC_INPUTS)
 corner_inputs = $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/stage_report.tcl $(LAYOUT_HOOKS) $(SDC_$(1)) $(GRADE_SDC_INPUTS)
 extra_1_floorplan = $(FLOW_DIR)/$(1)/outline.tcl $(NETLIST_$(1))

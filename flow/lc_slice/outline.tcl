@@ -28,3 +28,10 @@ set die_width [expr {round(($core_width + 2 * $core_margin_x) / $die_step_x) * r
 set die_height [expr {round(($core_height + 2 * $core_margin_y) / $die_step_y) * round($die_step_y * $dbu) / double($dbu)}]
 puts [format "Outline: cells and macros %.1f um2, about %d taps, die %.3f x %.3f um" \
   $instance_area [expr {round($taps)}] $die_width $die_height]
+
+# A speed grade other than release 1.3's keeps release 1.3's die, so that one
+# slot of the chip floorplan takes either grade.
+if {[info exists fixed_die]} {
+  lassign $fixed_die die_width die_height
+  puts [format "Outline: fixed at release 1.3's die, %.3f x %.3f um" $die_width $die_height]
+}

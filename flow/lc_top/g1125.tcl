@@ -1,2 +1,10 @@
 # Top settings of the 1.125 GHz speed grade, read after settings.tcl
 # Every value not set here is release 1.3's.
+
+# Floorplan
+# Release 1.3's die, which its utilization gave from the cells of the
+# 1.0625 GHz synthesis
+set fixed_die {203.904 198.72}
+
+# Pins
+set fixed_pins [file join [file dirname [info script]] pins_release_1_3.csv]

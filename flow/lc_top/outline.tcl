@@ -33,3 +33,10 @@ set die_width [expr {ceil(($core_width + 2 * $core_margin_x) / $die_step_x) * ro
 set die_height [expr {ceil(($core_height + 2 * $core_margin_y) / $die_step_y) * round($die_step_y * $dbu) / double($dbu)}]
 puts [format "Outline: own cells and SRAMs %.1f um2, slice %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f" \
   $own_area $slice_width $slice_height $die_width $die_height [expr {$die_height / $die_width}]]
+
+# A speed grade other than release 1.3's keeps release 1.3's die, so that one
+# slot of the chip floorplan takes either grade.
+if {[info exists fixed_die]} {
+  lassign $fixed_die die_width die_height
+  puts [format "Outline: fixed at release 1.3's die, %.3f x %.3f um" $die_width $die_height]
+}
