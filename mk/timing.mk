@@ -162,7 +162,8 @@ ir-split:
 
 # Endpoint slack at each layout stage and on the signed-off layout
 # Each stage is timed as its own report times it: placement with ideal
-# clocks at one corner, the clock tree and global route on their estimates
+# clocks at one corner, on the final layout as well as its own, the clock
+# tree and global route on their estimates
 # with both corners loaded, detailed route on our extraction. The final side
 # times sign-off's database of the final layout with sign-off's parasitics,
 # one corner a session, and must repeat sign-off's worst slack. Setup is
@@ -170,9 +171,10 @@ ir-split:
 STAGE_SLACK_BUILD := $(TIMING_BUILD)/stages
 STAGE_SLACK_CLOCK := clk_core
 STAGE_SLACK_SIDES := setup:SS hold:FF
-STAGE_SLACK_SOURCES := placement clock_tree global_route detail_route final final_ideal
+STAGE_SLACK_SOURCES := placement placement_final clock_tree global_route detail_route final final_ideal
 STAGE_SLACK_JOBS ?= 5
 stage_database_placement = $(BUILD)/$(1)/pnr/10_detail_place.odb
+stage_database_placement_final = $(BUILD)/$(1)/final/$(1).odb
 stage_database_clock_tree = $(BUILD)/$(1)/pnr/12_clock_repair.odb
 stage_database_global_route = $(BUILD)/$(1)/pnr/14_route_repair.odb
 stage_database_detail_route = $(BUILD)/$(1)/final/$(1).odb
@@ -336,6 +338,7 @@ test-timing: tech
 	@$(call timing_line,stage_margins_bad,^FAIL stage margins of case_level: detail_route: 17_final was made with a hold margin of 8 ps)
 	@$(call timing_case,margins_derived_bad,python3 scripts/derive_margins.py case_level --count 5 \
 		--settings $(TIMING_CASES)/margins_derived_bad/settings.tcl --slacks $(TIMING_CASES)/margins_derived_bad)
+	@$(call timing_line,margins_derived_bad,^FAIL margin derivation of case_level: setup_margin(placement) is 5 ps where the rule asks for 10 ps)
 	@$(call timing_line,margins_derived_bad,^FAIL margin derivation of case_level: setup_margin(clock_tree) is 5 ps where the rule asks for 15 ps)
 	@$(call timing_line,margins_derived_bad,^FAIL margin derivation of case_level: setup_margin(global_route) is 15 ps, two steps or more over the 5 ps)
 	@$(call timing_line,margins_derived_bad,^FAIL margin derivation of case_level: global_route hold: 1 of the compared endpoints are not timed)

@@ -24,16 +24,20 @@ foreach name {setup_margin hold_margin} {
 }
 puts "timing_corners $timing_corners"
 puts "setup_corner $setup_corner"
+if {[info exists placement_margin_rule]} {
+  puts "placement_margin_rule $placement_margin_rule"
+}
 """
 
 
-def read_settings(path):
+def read_settings(path, with_rule=False):
     result = subprocess.run(["tclsh", "/dev/stdin", str(path)], input=SETTINGS_SCRIPT,
                             capture_output=True, text=True, timeout=60)
     if result.returncode != 0:
         raise ValueError(f"{path} can't be read: {result.stderr.strip()}")
     margins = {}
     corners = setup_corner = None
+    placement_rule = "clock_tree"
     for line in result.stdout.splitlines():
         words = line.split()
         if words[0] in ("setup_margin", "hold_margin"):
@@ -42,8 +46,12 @@ def read_settings(path):
             corners = words[1:]
         elif words[0] == "setup_corner":
             setup_corner = words[1]
+        elif words[0] == "placement_margin_rule":
+            placement_rule = words[1]
     if not corners or not setup_corner:
         raise ValueError(f"{path} sets no timing_corners or setup_corner")
+    if with_rule:
+        return margins, corners, setup_corner, placement_rule
     return margins, corners, setup_corner
 
 

@@ -24,6 +24,12 @@ FLOOR_PS = {"setup": 5.0, "hold": 5.0}
 # of up to 10 ps (run r17), which the floor covers there
 HOLD_TAIL_FLOOR_PS = {"clock_tree": 10.0, "global_route": 10.0}
 
+# Rules for placement, named by placement_margin_rule in the settings.
+# clock_tree: release 1.3's, where placement takes the clock tree's margin.
+# estimate: the signed-off layout timed as placement times it, against the
+# same layout timed by sign-off with ideal clocks.
+PLACEMENT_RULES = ("clock_tree", "estimate")
+
 
 class SlackError(Exception):
     pass
@@ -97,7 +103,10 @@ def main():
     failures = []
     rows = []
     try:
-        margins, _, _ = read_settings(args.settings)
+        margins, _, _, placement_rule = read_settings(args.settings, with_rule=True)
+        if placement_rule not in PLACEMENT_RULES:
+            raise ValueError(f"{args.settings} names an unknown placement_margin_rule {placement_rule}")
+        own_placement = placement_rule == "estimate"
         for side, corner in SIDES:
             references = {}
             for reference in ("final", "final_ideal"):
@@ -110,15 +119,19 @@ def main():
                                     f"at {corner} where sign-off gives {signed_off:.1f} ps")
             for step in STEPS:
                 # Placement's clocks are ideal, so it is held against the
-                # signed-off layout timed with ideal clocks as well, on its
-                # own worst endpoints, and its mean is tabled. Every later
-                # repair sizes all cells for slack and area, so placement's
-                # differences swing with the other margins and the slices'
-                # views, and placement takes the clock tree's margin.
+                # signed-off layout timed with ideal clocks as well. The
+                # clock tree's repair resizes most of the placed netlist, so
+                # placement's own differences swing with everything
+                # downstream. Under release 1.3's rule they are tabled on
+                # placement's worst endpoints and placement takes the clock
+                # tree's margin. Under the estimate rule, placement's timer
+                # reads the signed-off layout itself, on sign-off's worst
+                # endpoints, and sets placement's own margin.
                 reference = "final_ideal" if step == "placement" else "final"
                 signed, _ = references[reference]
-                stage, _ = read_slacks(args.slacks / f"{args.level}_{step}_{side}.csv")
-                ranking = stage if step == "placement" else signed
+                source = "placement_final" if step == "placement" and own_placement else step
+                stage, _ = read_slacks(args.slacks / f"{args.level}_{source}_{side}.csv")
+                ranking = stage if step == "placement" and not own_placement else signed
                 chosen = sorted(ranking, key=lambda endpoint: (ranking[endpoint], endpoint))[:args.count]
                 missing = [endpoint for endpoint in chosen if endpoint not in signed]
                 if missing:
@@ -132,18 +145,19 @@ def main():
                     continue
                 optimism = [stage[endpoint] - signed[endpoint] for endpoint in chosen]
                 magnitude = [abs(value) for value in optimism]
-                figure = sum(optimism) / len(optimism) if step == "placement" else percentile(optimism, PERCENTILE)
+                tabled_only = step == "placement" and not own_placement
+                figure = sum(optimism) / len(optimism) if tabled_only else percentile(optimism, PERCENTILE)
                 derived = rule(figure, step, side)
-                if step == "placement":
+                if tabled_only:
                     placement_row = len(rows)
-                elif step == "clock_tree":
+                elif step == "clock_tree" and not own_placement:
                     # Placement takes the clock tree's margin
                     placed = list(rows[placement_row])
                     placed[10] = derived
                     rows[placement_row] = tuple(placed)
                     check_margin(failures, margins, args.settings, "placement", side, derived)
                 in_use = margins.get((side, step))
-                if step != "placement":
+                if not tabled_only:
                     check_margin(failures, margins, args.settings, step, side, derived)
                 rows.append((step, side, corner, reference, len(chosen), sum(magnitude) / len(magnitude),
                              percentile(magnitude, PERCENTILE), sum(optimism) / len(optimism),
@@ -156,8 +170,10 @@ def main():
              f"(the {args.count} worst endpoints; optimism is stage minus signed-off)",
              f"rule: the {PERCENTILE:.0%} point of the optimism, rounded up to "
              f"{STEP_PS:g} ps, at least {FLOOR_PS['setup']:g} ps ({HOLD_TAIL_FLOOR_PS['clock_tree']:g} ps for hold "
-             f"at the clock tree and global route); placement takes the clock tree's; a margin in use "
-             f"may stand one step over it",
+             f"at the clock tree and global route); "
+             + ("placement is the signed-off layout timed as placement times it, against ideal clocks"
+                if own_placement else "placement takes the clock tree's")
+             + "; a margin in use may stand one step over it",
              f"{'step':13} {'side':5} {'corner':6} {'against':11} {'n':>5} {'mean|d|':>8} {'p95|d|':>7} "
              f"{'mean d':>7} {'p95 d':>7} {'max d':>7} {'rule':>5} {'in use':>6}"]
     for step, side, corner, reference, count, mean, p95_abs, bias, p95, largest, derived, in_use in rows:

@@ -8,14 +8,15 @@ if {[catch {
   set slack_corner $::env(CORNER)
   set delay [dict get {setup max hold min} $side]
 
-  if {$source in {placement clock_tree global_route detail_route}} {
+  if {$source in {placement placement_final clock_tree global_route detail_route}} {
     # As the stage's own report, with both corners loaded. Placement's
-    # clocks are still ideal.
+    # clocks are still ideal, and placement_final times the final layout
+    # as placement does.
     source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
     read_db $::env(DATABASE)
     source $::env(FLOW_DIR)/load_corners.tcl
     switch $source {
-      placement - clock_tree { estimate_parasitics -placement }
+      placement - placement_final - clock_tree { estimate_parasitics -placement }
       global_route { estimate_parasitics -global_routing }
       detail_route {
         foreach timing_corner $timing_corners {
@@ -23,7 +24,7 @@ if {[catch {
         }
       }
     }
-    if {$source ne "placement"} {
+    if {$source ni {placement placement_final}} {
       read_tree_constraints
     }
     set scene [list -scenes $slack_corner]
