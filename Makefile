@@ -175,14 +175,17 @@ $(TOP_POWER_SOURCES): $(BUILD)/lc_top/final/lc_top.odb scripts/power_sources.py
 		--points -7 0 7 --output $@
 
 # Sign-off of every level from a clean checkout to GDS: each level's whole
-# sign-off run, then the own checks. Every step runs, and make fails at the
+# sign-off run, then the own checks, and at a speed grade the check of the
+# layer RC fit on the grade's layouts. Every step runs, and make fails at the
 # end if any failed.
 .PHONY: signoff
 signoff: check-build-folder route-lc_slice route-lc_top $(TOP_POWER_SOURCES)
 	@failed=""; \
 	signoff run $(CONFIG_lc_slice) $(SIGNOFF_VARS) --out $(BUILD)/signoff/lc_slice $(SIGNOFF_FLAGS) || failed="$$failed lc_slice"; \
 	signoff run $(CONFIG_lc_top) $(SIGNOFF_VARS) --out $(BUILD)/signoff/lc_top $(SIGNOFF_FLAGS) || failed="$$failed lc_top"; \
-	for target in final-checks check-floorplan timing-checks; do $(MAKE) $$target || failed="$$failed $$target"; done; \
+	for target in final-checks check-floorplan timing-checks $(if $(GRADE),check-layer-rc); do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

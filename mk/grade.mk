@@ -43,3 +43,28 @@ else
 grade-sources:
 	@true
 endif
+
+# Hand-off of a grade against release 1.3's
+# One slot of the chip floorplan takes either grade, so both levels' LEFs and
+# pin orders must be release 1.3's byte for byte. Every other view is listed
+# as equal or changed.
+RELEASE_1_3_HANDOFF ?= build/eco/count_clear/handoff
+GRADE_SAME := lc_slice/lc_slice.lef lc_slice/lc_slice_pins.csv lc_top/lc_top.lef lc_top/lc_top_pins.csv
+
+.PHONY: grade-compare-handoff
+grade-compare-handoff:
+	@test -n "$(GRADE)" || { echo "FAIL no GRADE to compare with release 1.3"; exit 1; }
+	@test -f $(RELEASE_1_3_HANDOFF)/MANIFEST.tsv || { echo "FAIL release 1.3's hand-off is not in $(RELEASE_1_3_HANDOFF)"; exit 1; }
+	@test -f $(HANDOFF_DIR)/MANIFEST.tsv || { echo "FAIL the hand-off of $(GRADE) is not in $(HANDOFF_DIR); make handoff GRADE=$(GRADE) first"; exit 1; }
+	@failed=0; \
+	for file in $(GRADE_SAME); do \
+	  python3 scripts/handoff_same.py $(RELEASE_1_3_HANDOFF)/$$file $(HANDOFF_DIR)/$$file --name "$$file of $(GRADE) against 1.3" || failed=1; \
+	done; \
+	for file in $$(cd $(RELEASE_1_3_HANDOFF) && find lc_slice lc_top -type f | sort); do \
+	  case " $(GRADE_SAME) " in *" $$file "*) continue;; esac; \
+	  if [ ! -f $(HANDOFF_DIR)/$$file ]; then echo "FAIL missing from $(GRADE): $$file"; failed=1; \
+	  elif cmp -s $(RELEASE_1_3_HANDOFF)/$$file $(HANDOFF_DIR)/$$file; then echo "equal to 1.3: $$file"; \
+	  else echo "changed from 1.3: $$file"; fi; \
+	done; \
+	if [ $$failed = 1 ]; then echo "FAIL hand-off of $(GRADE) against release 1.3"; exit 1; fi; \
+	echo "PASS hand-off of $(GRADE): LEFs and pin orders of both levels equal release 1.3's"

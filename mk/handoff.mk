@@ -197,6 +197,8 @@ handoff-baseline:
 	@$(call handoff_files,copy) --target $@ \
 		$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),constraints/$(level).$(mode).sdc \
 		$(HANDOFF_BASELINE)/constraints/$(level).$(mode).sdc))
+	$(if $(GRADE),@$(call handoff_files,copy) --target $@ constraints/$(GRADE).tcl $(HANDOFF_BASELINE)/constraints/$(GRADE).tcl \
+		$(foreach level,$(HANDOFF_LEVELS),$(FLOW_DIR)/$(level)/$(GRADE).tcl $(HANDOFF_BASELINE)/margins/$(level)_$(GRADE).tcl))
 endif
 
 handoff-manifest:
