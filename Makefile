@@ -214,7 +214,8 @@ equiv-lc_slice-placed: place-lc_slice
 # Tests
 # The model and check tests, the unit benches of the generator and the refit
 # core, and the sign-off command's lock, design and bench checks at both
-# levels and on the changed top of each ECO.
+# levels and on the changed top of each ECO. The 1.125 GHz grade's bench is
+# the changed top's, so its configurations take the lock and design checks.
 SIGNOFF_OUT := $(BUILD)/signoff
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -233,6 +234,9 @@ test-function:
 	$(MAKE) --no-print-directory eco-count-clear-sources
 	signoff run signoff/lc_top.eco1.toml $(SIGNOFF_VARS) -D eco_build=$(ECO_COUNT_CLEAR) --only $(FUNCTION_CHECKS) \
 		--out $(SIGNOFF_OUT)/function-lc_top-eco1
+	$(MAKE) --no-print-directory grade-sources GRADE=g1125 BUILD=$(BUILD)/g1125
+	signoff run signoff/lc_slice-g1125.toml -D build=$(BUILD)/g1125 --only lock,design --out $(SIGNOFF_OUT)/function-lc_slice-g1125
+	signoff run signoff/lc_top-g1125.toml -D build=$(BUILD)/g1125 --only lock,design --out $(SIGNOFF_OUT)/function-lc_top-g1125
 
 test: test-model test-units test-function
 

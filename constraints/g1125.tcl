@@ -15,7 +15,7 @@ set max_delay_bound 850
 # and its link and sample ports keep their absolute budgets, so we give it
 # back the 188 ps of release 1.3 on those two paths. Timed at this period,
 # release 1.3's slice used 136 ps of its 326 ps from a link pin and 168 ps of
-# its 237 ps to a sample pin, and every other slice port kept under 38 ps to
-# spare, so only links and samples move.
+# its 237 ps to a sample pin, while its firmware-write and configuration
+# inputs had only 30 to 38 ps to spare, so only links and samples move.
 set slice_link_share 0.64
 set slice_sample_share 0.74

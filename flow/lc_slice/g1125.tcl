@@ -8,3 +8,8 @@ set fixed_die {67.392 83.7}
 
 # Pins
 set fixed_pins [file join [file dirname [info script]] pins_release_1_3.csv]
+
+# Stage margins (ps)
+# Placement is judged by its own estimate of the signed-off layout
+# (doc/flow.rst, stage margins); release 1.3's values stand.
+set placement_margin_rule estimate
