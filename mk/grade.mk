@@ -68,3 +68,16 @@ grade-compare-handoff:
 	done; \
 	if [ $$failed = 1 ]; then echo "FAIL hand-off of $(GRADE) against release 1.3"; exit 1; fi; \
 	echo "PASS hand-off of $(GRADE): LEFs and pin orders of both levels equal release 1.3's"
+
+# Picture of a grade's routed top
+.PHONY: grade-image
+grade-image: doc/images/lc_top_$(GRADE)_routed.png
+
+doc/images/lc_top_$(GRADE)_routed.png: $(BUILD)/lc_top/final/lc_top.odb flow/image.tcl
+	@test -n "$(GRADE)" || { echo "FAIL no GRADE to draw"; exit 1; }
+	@mkdir -p $(@D) $(BUILD)/lc_top/pnr/logs
+	LEVEL=lc_top PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow TECH_TCL=$(TECH_TCL) \
+	SLICE_VIEWS=$(SLICE_VIEWS) CORNER=SS IMAGE_DEF=$(BUILD)/lc_top/final/lc_top.def \
+	IMAGE_FILE=$(BUILD)/lc_top/final/routed_full.png QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_splash flow/image.tcl > $(BUILD)/lc_top/pnr/logs/image_routed.log 2>&1
+	convert $(BUILD)/lc_top/final/routed_full.png -resize $(IMAGE_WIDTH) -colors 32 PNG8:$@
