@@ -33,6 +33,23 @@ lc_slice-eco,setup_slack_ns,0.049631
 lc_slice-eco,synth_cells,12198
 lc_slice-eco,timed_endpoints,11627
 lc_slice-eco,wire_length_um,67323
+lc_slice-g1125,bench_cycles,36432
+lc_slice-g1125,bench_latency_cycles,8
+lc_slice-g1125,bench_samples_per_kcycle,1000
+lc_slice-g1125,bench_workload_from_ns,22678
+lc_slice-g1125,bench_workload_to_ns,32388
+lc_slice-g1125,cell_area_um2,2106.9
+lc_slice-g1125,core_area_um2,5354.24
+lc_slice-g1125,die_area_um2,5640.71
+lc_slice-g1125,excepted_endpoints,0
+lc_slice-g1125,exceptions,1
+lc_slice-g1125,hold_slack_ns,0.008713
+lc_slice-g1125,period_ns,0.888888
+lc_slice-g1125,power_mw,20.8346
+lc_slice-g1125,setup_slack_ns,0.026519
+lc_slice-g1125,synth_cells,12468
+lc_slice-g1125,timed_endpoints,11627
+lc_slice-g1125,wire_length_um,66914.1
 lc_top,bench_cycles,36099
 lc_top,bench_latency_cycles,8
 lc_top,bench_samples_per_kcycle,1000
@@ -87,3 +104,21 @@ lc_top-eco1,setup_slack_ns,0.029987
 lc_top-eco1,synth_cells,20118
 lc_top-eco1,timed_endpoints,28800
 lc_top-eco1,wire_length_um,359093
+lc_top-g1125,bench_cycles,36432
+lc_top-g1125,bench_latency_cycles,8
+lc_top-g1125,bench_samples_per_kcycle,1000
+lc_top-g1125,bench_workload_from_ns,22678
+lc_top-g1125,bench_workload_to_ns,32388
+lc_top-g1125,cell_area_um2,4551.18
+lc_top-g1125,core_area_um2,38967.1
+lc_top-g1125,die_area_um2,40519.8
+lc_top-g1125,excepted_endpoints,352
+lc_top-g1125,exceptions,13
+lc_top-g1125,hold_slack_ns,0.008967
+lc_top-g1125,max_delays_ns,0.85
+lc_top-g1125,period_ns,0.888888
+lc_top-g1125,power_mw,115.521
+lc_top-g1125,setup_slack_ns,0.048832
+lc_top-g1125,synth_cells,20237
+lc_top-g1125,timed_endpoints,28800
+lc_top-g1125,wire_length_um,361312
