@@ -7,10 +7,12 @@ noise vector, pivots of rounded targets, seeds, estimator dwell, resets at
 each phase of an access, the floorplan's outline and the port budgets. Each
 row below is a case that broke the plan, with the fix now in the
 specification and the test or run that shows it. Rows R13 to R17 come from
-a second reading of the plan.
+a second reading of the plan, and rows G1 to G5 from a reading of the plan
+of the 1.125 GHz grade of release 1.4.
 
 The testbench runs named below run in CI (``make test``, through sign-off's
-``bench`` check on the RTL) and again in the closing run (run r19), where
+``bench`` check on the RTL) and again in the closing run (run r21, at both
+grades), where
 sign-off's ``gatesim`` check repeats every run on the synthesized and on
 the final netlist of each level, from three random starts and from all
 ones. Those starts also fill both SRAM models and every register with
@@ -210,3 +212,58 @@ random contents or ones before the reset acts.
      - the top's sign-off timing in mode ``shift`` and ``func`` (run r19);
        the scan shift check of every chain of both final netlists
        (``make final-checks``, run r19)
+   * - G1
+     - The slice's port split was a share of the period (60% in, 70% out).
+       At 888.888 ps it would leave the top 157.3 ps to bring a link sum to
+       a slice pin and 152.2 ps to take a sample out, against 188.7 and
+       188.8 ps at 1.0625 GHz, while the top's wires and absolute port
+       budgets stay as they are.
+     - medium
+     - Link sums and impaired samples have shares of their own, 64% and 74%
+       at the grade, which give the top 192.9 and 187.8 ps. Timed at the
+       grade, release 1.3's slice used 136 ps of its link budget and
+       168 ps of its sample budget (``doc/flow.rst``, speed grades).
+     - sign-off of ``lc_slice-g1125`` (port budgets and timing) and of
+       ``lc_top-g1125`` (timing against the slice's views), and flat
+       timing, run r21
+   * - G2
+     - The reset ports' and the shift mode's ``set_max_delay`` lines read
+       900 ps, over the grade's locked bound of 0.85 ns, which the sign-off
+       ``sdc`` check would fail.
+     - high
+     - Every ``set_max_delay`` of both top modes takes one bound, 900 ps at
+       1.0625 GHz and 850 ps at the grade (``constraints/g1125.tcl``).
+     - sign-off ``sdc`` and ``exceptions`` checks of ``lc_top-g1125``
+       (longest bound 0.85 ns), run r21
+   * - G3
+     - The top's pins follow the slice's pins and its LEF carries the M8
+       and M9 straps, so a change of the slice's outline, pins or either
+       grid at the grade would move the top's LEF and pins and break the
+       chip floorplan's slot. The utilization rule alone widened the slice
+       by 0.432 um at the grade's synthesis.
+     - high
+     - A grade keeps release 1.3's die and places every signal pin of both
+       levels from release 1.3's pin order; the grids are not changed.
+     - ``make grade-compare-handoff GRADE=g1125`` (both levels' LEFs and
+       pin orders byte for byte equal to release 1.3's) and sign-off's die
+       area goals, run r21
+   * - G4
+     - Grade settings written into the shared SDC, settings or design
+       files could change release 1.3's inputs and so its layouts.
+     - high
+     - Each SDC keeps release 1.3's values and reads ``constraints/GRADE.tcl``
+       only when ``LC_GRADE`` names a grade; a level's grade settings are a
+       file of their own, and a grade builds in its own folder from patched
+       copies.
+     - release 1.3's base and changed top DEFs byte for byte equal to run
+       r19's, run r21
+   * - G5
+     - The top's shared sign-off settings named the 1.0625 GHz slice's run
+       and views, so the grade's top would be judged against the wrong
+       slice.
+     - medium
+     - ``signoff/lc_top.common.toml`` takes the grade, the slice's build
+       folder and its sign-off run as variables that each configuration
+       sets.
+     - sign-off ``levels`` check of ``lc_top-g1125`` against
+       ``lc_slice-g1125``'s report, run r21

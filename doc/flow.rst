@@ -633,6 +633,79 @@ removed cells under ``except``, and holds the change note's figures as
 goals. Its equivalence check proves the final netlist against the new
 synthesis.
 
+Speed grades
+------------
+
+A speed grade is the same block at another ``clk_core`` period, built from
+the same RTL, scripts and constraints for the same slot of the chip
+floorplan. Release 1.4 has two: release 1.3's at 1.0625 GHz, built by plain
+``make``, and ``g1125`` at 1.125 GHz (888.888 ps at SS), built by
+``make signoff GRADE=g1125`` in ``build/g1125``. ``mk/grade.mk`` makes a
+grade's sources: release 1.3's RTL and bench, which are ``rtl/`` and ``tb/``
+with the patches of ``eco/count_clear``, and design files that name them with
+the grade's period. Every tool that reads the constraints finds the grade in
+``LC_GRADE``, which make exports, and sign-off's modes set it from each
+configuration's ``grade`` variable.
+
+What a grade may set, each with release 1.3's value as the default:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - where
+     - release 1.3
+     - g1125
+   * - ``clk_core`` period
+     - ``constraints/GRADE.tcl``
+     - 941.176 ps
+     - 888.888 ps
+   * - bound of every ``set_max_delay``, both modes
+     - ``constraints/GRADE.tcl``
+     - 900 ps
+     - 850 ps
+   * - slice port split, link sums and impaired samples
+     - ``constraints/GRADE.tcl``, ``signoff/lc_slice-GRADE.ports.toml``
+     - 60% in, 70% out
+     - 64% in, 74% out
+   * - die and signal pins
+     - ``flow/LEVEL/GRADE.tcl``
+     - from utilization and the pin placer
+     - release 1.3's (``fixed_die``, ``fixed_pins``)
+   * - stage margins and placement's rule
+     - ``flow/LEVEL/GRADE.tcl``
+     - see below
+     - see below
+   * - layer RC fit
+     - ``flow/tech/layer_rc_fitted.tcl``
+     - the technology's fit
+     - the same (``make check-layer-rc`` passes on the grade's layouts)
+
+The synthesis at 888.888 ps gives more cells (12,468 in the slice against
+12,161), so the utilization rule would widen the slice by 0.432 um and the
+top with it (run r20, first build), and the pin placer would move pins of
+both levels. A grade therefore takes release 1.3's die and places every
+signal pin from release 1.3's pin order (``flow/LEVEL/pins_release_1_3.csv``,
+written by ``make handoff``). The stage fails unless that table holds exactly
+the design's signal pins, and the grade's hand-off must show both levels'
+LEFs and pin orders equal to release 1.3's (``make grade-compare-handoff``).
+
+The port split moves because the top's wires to and from the slice pins do
+not shrink with the period, while its link and sample ports keep their
+absolute budgets (376 and 470 ps). At 60% and 70% of 888.888 ps the top would
+keep 157.3 ps to bring a link sum to a slice pin and 152.2 ps to take a
+sample out, against 188.7 and 188.8 ps at 1.0625 GHz. Timed at the grade,
+release 1.3's slice used 136 ps of its 326 ps from a link pin and 168 ps of
+its 237 ps to a sample pin, while its firmware-write and configuration
+inputs had only 30 to 38 ps to spare. Only the link and sample shares move, to 64% and 74%, which give
+the top 192.9 and 187.8 ps and leave the slice 290 and 201 ps.
+
+Each grade derives its own stage margins by the rule of the next section,
+from its own run. Under release 1.3's rule placement took the clock tree's
+margin. A grade's settings can name ``placement_margin_rule estimate``
+instead, under which placement's own margin comes from its estimate of the
+signed-off layout, as the next section explains; g1125 does.
+
 GDS and views
 -------------
 
@@ -771,16 +844,24 @@ The rule (``scripts/derive_margins.py``):
    global route's hold target and its own, and each routing dip would then
    call the ECO stage.
 3. Placement's clocks are ideal, so it is compared with the signed-off
-   layout timed with ideal clocks too, on its own 1,000 worst endpoints, and
-   takes the clock tree's margin. Its figures are tabled but set nothing,
-   because they swing with everything downstream: every later repair sizes
-   all cells for slack and area and gives back on paths that met what
-   placement had bought, and at the top the slices' views move its worst
-   endpoints. In rounds 4, 5 and 7 of run r17 the top's mean placement
-   difference read -66, -7 and +21 ps, and over all rounds its 95th
-   percentile lay between -21 and +51 ps. The clock-tree stage is the first to see
-   the tree, and its margin covers what the tree's skew and every later step
-   take off.
+   layout timed with ideal clocks too. The clock tree's repair sizes the
+   whole netlist again for slack and area (5,017 cells at release 1.3's
+   top, 4,972 at the 1.125 GHz top's, where no setup was missed) and
+   rebuilds the scan-enable tree, which feeds most of the worst setup
+   endpoints, so placement's own layout says little about the signed-off
+   one. Its mean difference at the top read -66, -7 and +21 ps in rounds 4,
+   5 and 7 of run r17, and -93 ps at 1.0625 GHz against +29 ps at 1.125 GHz
+   with the same margins (run r20). Release 1.3's rule therefore tables
+   placement's figures on its own 1,000 worst endpoints and gives placement
+   the clock tree's margin. Under the estimate rule
+   (``placement_margin_rule estimate``, which the 1.125 GHz grade names),
+   the final layout is timed the way placement times it
+   (``placement_final``) and compared with sign-off's ideal-clock timing on
+   sign-off's worst endpoints, which leaves only what placement's estimate
+   misjudges. That figure moved by at most 3.4 ps between the two grades,
+   and placement's margin is set from it by rules 1 and 2. The tree's skew
+   and the later repairs stay with the clock tree's margin, since the
+   clock-tree stage is the first to see the tree.
 4. A margin in use stands while the closing run's rule gives it or one step
    (5 ps) less. A higher figure raises it whatever it costs. Without that
    band, a figure near a step edge (the top's detailed route at 15.1 and
@@ -949,6 +1030,15 @@ settings, and fails where a figure is under its margin or a report was made
 with a margin other than the settings' own. ``12_clock_repair`` times the
 legalized placement after each round of hold repair and repeats with the
 target 1 ps higher while it misses (run r09).
+
+At the 1.125 GHz grade (run r21) the rule under ``placement_margin_rule
+estimate`` gave the slice the same margins as release 1.3's, with placement
+at 5 against 10 in use for both sides. At the top it gave placement 10,
+the clock tree 5 against 10 in use, global route 5 and detailed route 20
+for setup, and the release's hold margins. The top's clock-tree margin
+stands at 10 ps because the figure follows the margin: with 5 ps in use the
+clock tree read 12.0 ps above sign-off at the 95th percentile, with 15 ps
+it read 3.5 ps (run r20). Every stage of the grade met its margins.
 
 Own checks
 ----------

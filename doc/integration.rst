@@ -24,6 +24,35 @@ floorplan or routing to the block; its timing must be redone with 1.3's
 Liberty, whose port figures differ from 1.2's by up to 2.25 ps. Software
 tells the two apart by ``ID`` (0x4C430001 and 0x4C430002).
 
+Release 1.4 adds a speed grade of release 1.3 with ``clk_core`` at
+1.125 GHz (``g1125``), for the same slot of the chip floorplan. Its views
+come from ``make handoff GRADE=g1125`` in ``build/g1125/handoff``, with the
+same files and manifest. ``make grade-compare-handoff GRADE=g1125`` shows
+both levels' LEFs and pin orders byte for byte equal to release 1.3's (run
+r21). Every other view of the grade differs, since both levels were placed
+and routed again from their own synthesis: GDS, netlists, SPEF, Liberty and
+the stand-alone SDCs, whose ``clk_core`` period is 888.888 ps and whose
+``set_max_delay`` bound is 850 ps. A chip floorplan and its routing to the
+block take either grade unchanged, and its timing must use the views of the
+grade that it places. Both grades have the same RTL, so ``ID`` reads
+0x4C430002 in both and software cannot tell them apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk_core``
+     - views
+     - sign-off
+   * - release 1.3
+     - 1.0625 GHz, 941.176 ps
+     - ``build/eco/count_clear/handoff``
+     - ``lc_slice``, ``lc_top-eco1``
+   * - ``g1125``
+     - 1.125 GHz, 888.888 ps
+     - ``build/g1125/handoff``
+     - ``lc_slice-g1125``, ``lc_top-g1125``
+
 .. list-table::
    :header-rows: 1
 
@@ -77,7 +106,7 @@ Clocks
      - contents
    * - ``clk_core``
      - north, above the channel cross
-     - 941.176 ps
+     - 941.176 ps (888.888 ps at ``g1125``)
      - 10 ns
      - 30 / 8 ps
      - slices, estimator, refit engine, target SRAMs, core end of the
@@ -113,8 +142,11 @@ Insertion delay from each clock pin to the registers. The slice's figures
 are its Liberty's clock-tree path arcs, earliest to latest at 40 ps input
 transition; the top's are sign-off's mean clock arrival at the registers of
 each clock, with the slices' registers included for ``clk_core`` (ps,
-release 1.3 in run r19; release 1.2's top read 258.9, 191.9 and 154.1 for
-``clk_core``, and the same for the other clocks to 0.1 ps):
+release 1.3 in run r19 and ``g1125`` in run r21; release 1.2's top read
+258.9, 191.9 and 154.1 for ``clk_core``, and the same for the other clocks
+to 0.1 ps). The chip's tree must give each grade's clock pins the insertion
+that its own Liberty gives; the ``g1125`` top's ``clk_core`` sits 7.6 ps
+later at SS than release 1.3's, and its ``clk_bus`` 4.6 ps earlier.
 
 .. list-table::
    :header-rows: 1
@@ -123,22 +155,26 @@ release 1.3 in run r19; release 1.2's top read 258.9, 191.9 and 154.1 for
      - SS
      - TT
      - FF
-   * - ``lc_slice``, ``clk_core``
+   * - ``lc_slice``, ``clk_core``, release 1.3
      - 133.0 to 155.1
      - 101.1 to 118.3
      - 82.1 to 97.8
-   * - ``lc_top``, ``clk_core``
-     - 259.1
-     - 192.0
-     - 154.2
-   * - ``lc_top``, ``clk_bus``
-     - 176.8
-     - 134.4
-     - 110.8
-   * - ``lc_top``, ``clk_reg``
-     - 61.6
-     - 45.7
-     - 36.7
+   * - ``lc_slice``, ``clk_core``, ``g1125``
+     - 132.5 to 155.1
+     - 100.0 to 119.0
+     - 81.4 to 98.4
+   * - ``lc_top``, ``clk_core``, release 1.3 / ``g1125``
+     - 259.1 / 266.7
+     - 192.0 / 199.9
+     - 154.2 / 162.0
+   * - ``lc_top``, ``clk_bus``, release 1.3 / ``g1125``
+     - 176.8 / 172.2
+     - 134.4 / 134.3
+     - 110.8 / 113.4
+   * - ``lc_top``, ``clk_reg``, release 1.3 / ``g1125``
+     - 61.6 / 60.9
+     - 45.7 / 45.2
+     - 36.7 / 36.3
 
 The neighbour bus needs care at the chip level. Each block meets 450 ps of
 outside delay on ``nbr_in`` and on ``nbr_out``, but the two budgets of an
@@ -205,6 +241,9 @@ Each port is timed with a ``BUFx2_ASAP7_75t_L`` driver and a 10 fF load
 A chip driver that is weaker, or a load above 10 fF, must be timed again with
 the block's Liberty. The delays below are outside the block, counted from the
 clock's mean arrival at the block's registers. Every minimum delay is 0.
+The budgets are absolute and the same at both grades, since the
+neighbours' delays do not shrink with this block's clock. Only the
+``cfg_block_id`` strap and the scan ports count in shares of the period.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +286,7 @@ clock's mean arrival at the block's registers. Every minimum delay is 0.
    * - ``cfg_block_id``
      - north
      - clk_core
-     - input 188 ps
+     - input 188 ps (178 ps at ``g1125``)
      - input 5 ns
    * - ``scan_en``, ``scan_in[0:9]``, ``scan_out[0:9]``
      - north
@@ -421,8 +460,38 @@ Figures of the release run
 
 The figures come from the release run of 1.3 (run r19), for release 1.3's
 top; its slice is 1.2's, and the figures of 1.2's top are in
-``doc/releases.rst``. Run r18's second build of release 1.2 in another build
-folder gave the same layouts and figures.
+``doc/releases.rst``. Run r21 rebuilt the same layouts and figures. The
+1.125 GHz grade's figures are those of run r21:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, ``g1125``
+     - lc_slice
+     - lc_top
+   * - setup slack, func, SS / hold slack, func, FF
+     - +26.5 / +8.7 ps
+     - +48.8 / +9.0 ps
+   * - setup slack, shift, SS
+     - +4,422 ps
+     - +623 ps
+   * - flat timing, top with its slices in place
+     - 
+     - setup +26.5 ps (SS), hold +8.7 ps (FF)
+   * - ``clk_core`` arrival spread over all registers
+     - 8.8 ps (SS), 9.0 ps (FF)
+     - 28.5 ps (SS), 18.2 ps (FF)
+   * - power on the workload, TT (estimate)
+     - 20.8 mW
+     - 115.5 mW, slices included
+   * - static drop, sign-off (estimate)
+     - 0.165% VDD, 0.191% VSS
+     - 1.312% VDD, 1.201% VSS
+   * - static drop, own check with the slices' current spread (estimate)
+     - 
+     - 0.630% VDD, 0.726% VSS
+
+Release 1.3's figures:
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +539,8 @@ Not signed off or only estimated
 - Power and current come from one workload of the testbench at TT.
 - DRC runs on a sample of windows at each level (36 of 63 in the slice, 84 of
   420 in the top), with four further draws at each level (run r18) and
-  four on release 1.3's top (run r19). Sign-off's reports do not name the
+  four on release 1.3's top (run r19) and four at each level of the grade
+  (run r21). Sign-off's reports do not name the
   windows a draw took, so the windows checked in all are not known.
 - Hold at FF is thin at both levels (the release figures above).
 - The four-state reset check covers the control outputs only.

@@ -1,6 +1,106 @@
 Releases
 ========
 
+1.4
+---
+
+Release 1.4 is release 1.3 and a speed grade of it with ``clk_core`` at
+1.125 GHz (``g1125``), for the same slot of the chip floorplan. Release
+1.3's layouts, views and function are unchanged. The grade runs release
+1.3's RTL and bench and was closed by the layout alone: synthesis and
+repair at 888.888 ps with SLVT and sizing, release 1.3's dies and signal
+pins kept at both levels, the slice's link and sample port shares moved
+from 60% and 70% to 64% and 74%, stage margins derived from the grade's own
+correlation, and placement judged by its estimate of the signed-off layout
+(``doc/flow.rst``, speed grades; run r20). Every ``set_max_delay`` of both
+top modes is bounded at 850 ps at the grade.
+
+The release run (run r21) on a clean clone of commit ec33f85 with an empty
+build folder and home folder::
+
+    make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8
+    make eco-count-clear PNR_THREADS=8
+    make eco-count-clear-signoff SIGNOFF_FLAGS=--record
+    make signoff GRADE=g1125 SIGNOFF_FLAGS=--record PNR_THREADS=8
+    make handoff
+    make check-handoff
+    make eco-count-clear-handoff
+    make eco-count-clear-check-handoff
+    make handoff GRADE=g1125
+    make check-handoff GRADE=g1125
+    make grade-compare-handoff GRADE=g1125
+    signoff run signoff/CONFIGURATION.toml -D build=... --release ...
+    signoff run signoff/LEVEL-g1125.toml -D build=build/g1125 --only drc --seed N ...
+
+Release 1.3's base and changed top came out byte for byte as in run r19.
+``lc_slice``, ``lc_top``, ``lc_top-eco1``, ``lc_slice-g1125`` and
+``lc_top-g1125`` ended SIGNOFF PASS, also with ``--release``, and the DRC
+draws with seeds 51 to 54 passed at both levels of the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lc_slice, 1.3 / g1125
+     - lc_top, 1.3 / g1125
+   * - ``clk_core`` period
+     - 941.176 / 888.888 ps
+     - 941.176 / 888.888 ps
+   * - setup slack, func, SS
+     - +30.6 / +26.5 ps
+     - +30.0 / +48.8 ps
+   * - hold slack, func, FF
+     - +8.5 / +8.7 ps
+     - +8.5 / +9.0 ps
+   * - setup slack, shift, SS
+     - +4,405 / +4,422 ps
+     - +643 / +623 ps
+   * - flat timing, setup SS / hold FF
+     - 
+     - +30.0 / +8.5 and +26.5 / +8.7 ps
+   * - SLVT share, placed / final
+     - 10.3% / 9.3% and 10.3% / 12.2%
+     - 6.5% / 4.7% and 6.3% / 4.5%
+   * - cells synthesized / placed
+     - 12,161 / 13,351 and 12,468 / 13,748
+     - 20,118 / 31,330 and 20,237 / 31,605
+   * - cell area, placed
+     - 2,062.4 / 2,106.9 um2
+     - 4,544.1 / 4,551.2 um2
+   * - wire length
+     - 66,406 / 66,914 um
+     - 359,093 / 361,312 um
+   * - power on the workload, TT
+     - 19.9 / 20.8 mW
+     - 111.2 / 115.5 mW, slices included
+   * - drop, VDD / VSS, sign-off
+     - 0.143 / 0.151% and 0.165 / 0.191% (limit 0.3%)
+     - 1.256 / 1.153% and 1.312 / 1.201% (limit 1.7%)
+   * - global route against sign-off, mean / 95th percentile
+     - 1.9 / 4.1 and 1.8 / 3.9 ps
+     - 3.1 / 8.6 (1.2's top) and 7.6 / 12.3 ps
+   * - setup margins, placement / clock tree / global route / detailed route
+     - 10 / 10 / 5 / 10 ps at both
+     - 5 / 5 / 5 / 20 and 10 / 10 / 5 / 20 ps
+   * - hold margins, same stages
+     - 10 / 10 / 10 / 5 ps at both
+     - 10 / 10 / 10 / 5 ps at both
+   * - ``clk_core`` arrival spread over all registers, SS / FF
+     - 8.5 / 7.5 and 8.8 / 9.0 ps
+     - 26.6 / 12.7 and 28.5 / 18.2 ps
+
+The grade's hand-off (``build/g1125/handoff``) passes ``make
+check-handoff``, and ``make grade-compare-handoff`` shows both levels' LEFs
+and pin orders byte for byte equal to release 1.3's. Every other view of the
+grade differs from release 1.3's, since both levels were placed and routed
+again: GDS, netlists, SPEF, Liberty and the stand-alone SDCs, at all corners
+and in both modes.
+
+Everything listed as open for 1.3 stays open, and the grade adds its own
+items to the README's list: the top's clock-tree margin between two
+figures, placement's rule resting on one build at each grade, and a grade
+that ``ID`` does not show.
+
 1.3
 ---
 

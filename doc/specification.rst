@@ -51,7 +51,7 @@ Clocks and resets
      - period
      - contents
    * - ``clk_core``
-     - 941.176 ps
+     - 941.176 ps (888.888 ps at the 1.125 GHz grade)
      - slices, estimator, refit engine, target memory, core end of the register handshake
    * - ``clk_bus``
      - 1000 ps
@@ -62,6 +62,12 @@ Clocks and resets
 
 The clocks are asynchronous to one another and none is divided or generated.
 In scan shift every clock runs at 100 MHz from its own port.
+
+The 1.125 GHz speed grade is the same block with ``clk_core`` at
+888.888 ps at SS (0.63 V, 100 C) and every other clock, port budget, layer,
+drop share, size and outline unchanged. Its crossings and reset ports are
+bounded at 0.85 ns, below its period, where the 1.0625 GHz grade's are
+bounded at 0.9 ns.
 
 Each reset port has its own synchronizer on its own clock: two flops that
 assert asynchronously and release on the clock, followed by two plain flops.

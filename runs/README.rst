@@ -351,3 +351,30 @@ each run that decided something.
      - 0
      - 0
      - 31,330 placed cells, 77.1%
+   * - :doc:`r20_grade_g1125`
+     - 028c238 to ec33f85, working tree
+     - lc_slice, lc_top at 888.888 ps
+     - release 1.3's layouts timed at the grade, then eight builds of the grade
+     - -18.8 and -22.3 on release 1.3's layouts; +26.5 and +48.8 (SS) at the last build
+     - +8.7 and +9.0 (FF)
+     - 0
+     - 0; one V6 cut spacing in build 4
+     - 13,748 and 31,605 placed cells
+   * - :doc:`r21_release_1_4`
+     - ec33f85, clean clone
+     - lc_slice, lc_top, lc_top-eco1 (release 1.3)
+     - sign-off, also with --release, SIGNOFF PASS; DEFs equal to run r19's
+     - +30.6, +30.0, +30.0 / 0 (SS)
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 13,351, 31,231 and 31,330 placed cells
+   * - :doc:`r21_release_1_4`
+     - ec33f85, clean clone, GRADE=g1125
+     - lc_slice-g1125, lc_top-g1125
+     - sign-off, also with --release, SIGNOFF PASS; LEFs and pin orders equal to release 1.3's
+     - +26.5 and +48.8 / 0 (SS)
+     - +8.7 and +9.0 (FF)
+     - 0
+     - 0
+     - 13,748 and 31,605 placed cells
