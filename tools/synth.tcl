@@ -1,6 +1,6 @@
 # Synthesis of one level at the slow corner
 
-set option [dict create -parameters {} -blackboxes {} -views {} -resets {} -threads 1]
+set option [dict create -parameters {} -defines {} -blackboxes {} -views {} -resets {} -threads 1]
 foreach {key value} $argv {
     if {![dict exists $option $key] && $key ni {-design -out -sdc -tech -sources}} {
         error "synth.tcl: unknown option $key"
@@ -68,6 +68,9 @@ foreach parameter [dict get $option -parameters] {
 }
 foreach module [dict get $option -blackboxes] {
     lappend read_options -blackbox $module
+}
+foreach define [dict get $option -defines] {
+    lappend read_options -define $define
 }
 read_rtl {*}$read_options {*}$sources
 if {[llength [dict get $option -resets]]} {
