@@ -4,14 +4,21 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DEFAULT_GOAL := all
 
-# A speed grade other than release 1.3's builds in a folder of its own
-# (mk/grade.mk), and every tool that reads the constraints finds the grade in
-# LC_GRADE.
+# A speed grade other than release 1.3's, or a variant of its layout, builds
+# in a folder of its own (mk/grade.mk). Every tool that reads the constraints
+# finds the grade in LC_GRADE, and the layout settings find the variant in
+# LC_VARIANT.
 GRADE ?=
-ifneq ($(GRADE),)
-BUILD ?= build/$(GRADE)
+VARIANT ?=
+ifneq ($(and $(GRADE),$(VARIANT)),)
+$(error GRADE and VARIANT name two builds; give one)
+endif
+BUILD_NAME := $(GRADE)$(VARIANT)
+ifneq ($(BUILD_NAME),)
+BUILD ?= build/$(BUILD_NAME)
 endif
 export LC_GRADE := $(GRADE)
+export LC_VARIANT := $(VARIANT)
 
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -32,12 +39,16 @@ check-build-folder:
 
 include tools/tools.mk
 
-# Speed grades: sources and settings
+# Speed grades and variants: sources and settings
+ifneq ($(VARIANT),)
+include variants/$(VARIANT)/variant.mk
+endif
 include mk/grade.mk
 
-# Sign-off configuration of each level, and of each level at a grade
-CONFIG_lc_slice := signoff/lc_slice$(if $(GRADE),-$(GRADE)).toml
-CONFIG_lc_top := signoff/lc_top$(if $(GRADE),-$(GRADE)).toml
+# Sign-off configuration of each level, and of each level at a grade or in a
+# variant
+CONFIG_lc_slice := signoff/lc_slice$(if $(BUILD_NAME),-$(BUILD_NAME)).toml
+CONFIG_lc_top := signoff/lc_top$(if $(BUILD_NAME),-$(BUILD_NAME)).toml
 
 # Content digests
 # A stage runs only when the digest of its input files and settings differs
@@ -67,10 +78,11 @@ tech:
 $(TECH_DIR)/tech.tcl $(TECH_DIR)/tech.json $(TECH_DIR)/layer_rc.tcl: tech ;
 
 # Synthesis
-# A grade reads release 1.3's RTL from its patched copy.
-RTL_ROOT := $(if $(GRADE),$(BUILD)/src/rtl,rtl)
+# A grade or a variant reads release 1.3's RTL from its patched copy, and a
+# variant adds the files and defines of variants/VARIANT/variant.mk.
+RTL_ROOT := $(if $(BUILD_NAME),$(BUILD)/src/rtl,rtl)
 SLICE_SOURCES := $(patsubst rtl/%,$(RTL_ROOT)/%,$(sort $(wildcard rtl/common/*.v rtl/slice/*.v)))
-TOP_SOURCES := $(patsubst rtl/%,$(RTL_ROOT)/%,$(sort $(wildcard rtl/common/*.v rtl/slice/*.v rtl/top/*.v)))
+TOP_SOURCES := $(patsubst rtl/%,$(RTL_ROOT)/%,$(sort $(wildcard rtl/common/*.v rtl/slice/*.v rtl/top/*.v) $(VARIANT_TOP_FILES)))
 GRADE_SDC_INPUTS := $(if $(GRADE),constraints/$(GRADE).tcl)
 SYNTH_INPUTS := tools/synth.tcl tools/tools.mk scripts/unit_counts.py scripts/check_vt_share.py \
 	/opt/signoff/sdc.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/tech.json $(TECH_DIR)/layer_rc.tcl $(GRADE_SDC_INPUTS)
@@ -90,7 +102,8 @@ TOP_SYNTH := $(BUILD)/lc_top/synth
 TOP_SDC := constraints/lc_top.func.sdc
 TOP_VIEWS ?=
 TOP_SYNTH_OPTIONS = -resets 'rst_core_n rst_bus_n rst_reg_n' \
-	$(if $(TOP_VIEWS),-views '$(TOP_VIEWS)',-blackboxes lc_slice)
+	$(if $(TOP_VIEWS),-views '$(TOP_VIEWS)',-blackboxes lc_slice) \
+	$(if $(VARIANT_DEFINES),-defines '$(VARIANT_DEFINES)')
 
 synth: synth-lc_slice synth-lc_top
 
@@ -175,15 +188,15 @@ $(TOP_POWER_SOURCES): $(BUILD)/lc_top/final/lc_top.odb scripts/power_sources.py
 		--points -7 0 7 --output $@
 
 # Sign-off of every level from a clean checkout to GDS: each level's whole
-# sign-off run, then the own checks, and at a speed grade the check of the
-# layer RC fit on the grade's layouts. Every step runs, and make fails at the
-# end if any failed.
+# sign-off run, then the own checks, and at a speed grade or in a variant the
+# check of the layer RC fit on its layouts and the variant's own checks.
+# Every step runs, and make fails at the end if any failed.
 .PHONY: signoff
 signoff: check-build-folder route-lc_slice route-lc_top $(TOP_POWER_SOURCES)
 	@failed=""; \
 	signoff run $(CONFIG_lc_slice) $(SIGNOFF_VARS) --out $(BUILD)/signoff/lc_slice $(SIGNOFF_FLAGS) || failed="$$failed lc_slice"; \
 	signoff run $(CONFIG_lc_top) $(SIGNOFF_VARS) --out $(BUILD)/signoff/lc_top $(SIGNOFF_FLAGS) || failed="$$failed lc_top"; \
-	for target in final-checks check-floorplan timing-checks $(if $(GRADE),check-layer-rc); do \
+	for target in final-checks check-floorplan timing-checks $(if $(BUILD_NAME),check-layer-rc) $(VARIANT_CHECKS); do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

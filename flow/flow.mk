@@ -30,15 +30,23 @@ script_8_scan_stitch = $(FLOW_DIR)/scan_stitch.tcl
 script_9_repair = $(FLOW_DIR)/repair.tcl
 script_10_detail_place = $(FLOW_DIR)/detail_place.tcl
 
+# A variant adds stages after global placement
+ifneq ($(VARIANT_STAGES),)
+PLACE_STAGES := $(filter-out 8_scan_stitch 9_repair 10_detail_place,$(PLACE_STAGES)) \
+	$(VARIANT_STAGES) 8_scan_stitch 9_repair 10_detail_place
+endif
+script_7s_spares = $(FLOW_DIR)/spares.tcl
+
 # Inputs that every stage of a level reads
 # The layer RC is named apart, since tech.tcl holds only its path.
-# A speed grade adds its own settings and constraint values.
+# A speed grade or a variant adds its own settings and constraint values.
 common_inputs = $(FLOW_DIR)/stage.tcl $(TECH_TCL) $(dir $(TECH_TCL))layer_rc.tcl $(FLOW_DIR)/$(1)/settings.tcl $(wildcard $(FLOW_DIR)/$(1)/slice_array.tcl) \
-	$(if $(GRADE),$(FLOW_DIR)/$(1)/$(GRADE).tcl $(wildcard $(FLOW_DIR)/$(1)/pins_release_*.csv))
+	$(if $(BUILD_NAME),$(FLOW_DIR)/$(1)/$(BUILD_NAME).tcl $(wildcard $(FLOW_DIR)/$(1)/pins_release_*.csv))
 timing_inputs = $(FLOW_DIR)/load_timing.tcl $(SDC_$(1)) $(GRADE_SDC_INPUTS)
 corner_inputs = $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/stage_report.tcl $(LAYOUT_HOOKS) $(SDC_$(1)) $(GRADE_SDC_INPUTS)
 extra_1_floorplan = $(FLOW_DIR)/$(1)/outline.tcl $(NETLIST_$(1))
 extra_7_global_place = $(timing_inputs)
+extra_7s_spares = $(FLOW_DIR)/$(1)/spare_plan.tcl $(timing_inputs)
 extra_9_repair = $(corner_inputs)
 extra_10_detail_place = $(corner_inputs)
 
@@ -104,7 +112,8 @@ previous_4_taps := 3_macros
 previous_5_power := 4_taps
 previous_6_scan := 5_power
 previous_7_global_place := 6_scan
-previous_8_scan_stitch := 7_global_place
+previous_7s_spares := 7_global_place
+previous_8_scan_stitch := $(if $(VARIANT_STAGES),$(lastword $(VARIANT_STAGES)),7_global_place)
 previous_9_repair := 8_scan_stitch
 previous_10_detail_place := 9_repair
 

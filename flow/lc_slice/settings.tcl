@@ -122,9 +122,12 @@ set image_width 1000
 set setup_margin(eco) $setup_margin(detail_route)
 set hold_margin(eco) $hold_margin(detail_route)
 
-# Speed grade
-# A grade other than release 1.3's, named in LC_GRADE, sets its own values
-# after these, in flow/LEVEL/GRADE.tcl.
-if {[info exists ::env(LC_GRADE)] && $::env(LC_GRADE) ne ""} {
-  source [file join [file dirname [info script]] $::env(LC_GRADE).tcl]
+# Speed grade and variant
+# A grade other than release 1.3's, named in LC_GRADE, or a variant of the
+# layout, named in LC_VARIANT, sets its own values after these, in
+# flow/LEVEL/NAME.tcl.
+foreach name {LC_GRADE LC_VARIANT} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    source [file join [file dirname [info script]] $::env($name).tcl]
+  }
 }
