@@ -240,6 +240,7 @@ test-model: tech
 test-units:
 	BUILD_DIR=$(BUILD)/unit/gauss bash tests/unit/gauss/run.sh
 	BUILD_DIR=$(BUILD)/unit/refit bash tests/unit/refit/run.sh
+	BUILD_DIR=$(BUILD)/unit/refit_rejects bash tests/unit/refit_rejects/run.sh
 
 test-function:
 	signoff run signoff/lc_slice.toml $(SIGNOFF_VARS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-lc_slice
