@@ -16,7 +16,15 @@ if {[info exists ::env(IMAGE_DIE)]} {
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set area [list -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]]
 }
+# A routed top can leave out its upper layers, so that the slices under its
+# own M6 and M7 wiring show
+set hidden {}
+if {[info exists ::env(IMAGE_HIDE_LAYERS)]} {
+  foreach layer $::env(IMAGE_HIDE_LAYERS) {
+    lappend hidden -display_option [list Layers/$layer false]
+  }
+}
 save_image -width $image_width {*}$area \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Misc/Instances/Names false} \
+  -display_option {Misc/Instances/Names false} {*}$hidden \
   $::env(IMAGE_FILE)

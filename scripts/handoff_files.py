@@ -19,12 +19,21 @@ def sha256(path):
     return digest.hexdigest()
 
 
+# Files that a release run itself writes into the checkout, and why
+RUN_WRITES = {
+    "runs/signoff.csv": "figures of sign-off runs with --record",
+}
+
+
 def commit_state():
-    """The checked-out commit, and whether tracked or new files differ from it."""
+    """The checked-out commit, and the files that differ from it with the reason where it is known."""
     commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
     changes = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True).stdout
-    changed = [line for line in changes.splitlines() if line.strip()]
-    return commit, f"dirty ({len(changed)} changed files)" if changed else "clean"
+    changed = [line[3:] for line in changes.splitlines() if line.strip()]
+    if not changed:
+        return commit, "clean"
+    listed = [f"{path} ({RUN_WRITES.get(path, 'unexplained')})" for path in changed]
+    return commit, "dirty: " + "; ".join(listed)
 
 
 def record_path(records, folder, path):
