@@ -46,7 +46,7 @@ timing_inputs = $(FLOW_DIR)/load_timing.tcl $(SDC_$(1)) $(GRADE_SDC_INPUTS)
 corner_inputs = $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/stage_report.tcl $(LAYOUT_HOOKS) $(SDC_$(1)) $(GRADE_SDC_INPUTS)
 extra_1_floorplan = $(FLOW_DIR)/$(1)/outline.tcl $(NETLIST_$(1))
 extra_7_global_place = $(timing_inputs)
-extra_7s_spares = $(FLOW_DIR)/$(1)/spare_plan.tcl $(timing_inputs)
+extra_7s_spares = $(FLOW_DIR)/$(1)/spare_plan.tcl scripts/spare_report.py $(timing_inputs)
 extra_9_repair = $(corner_inputs)
 extra_10_detail_place = $(corner_inputs)
 

@@ -46,7 +46,12 @@ dict for {clock flops} $domains {
     error "Scan: flops on clock '$clock' have no chain"
   }
   set keyed {}
+  set spare_flops [dict create]
   foreach flop $flops {
+    if {[regexp {^spare_ff_(\d+)_(\d+)$} [$flop getName] -> chain number]} {
+      dict lappend spare_flops $chain [list $number $flop]
+      continue
+    }
     lassign [$flop getLocation] x y
     set band [expr {$y / $band_height}]
     set along [expr {$band % 2 ? -$x : $x}]
@@ -66,6 +71,14 @@ dict for {clock flops} $domains {
       if {[string match $pattern [$last getName]] && [llength $members] > 1} {
         set members [linsert [lrange $members 0 end-1] end-1 $last]
       }
+    }
+
+    # Spare flops end their chain, in the order of their numbers
+    if {[regexp {\[(\d+)\]$} $output_port -> chain] && [dict exists $spare_flops $chain]} {
+      foreach spare [lsort -integer -index 0 [dict get $spare_flops $chain]] {
+        lappend members [lindex $spare 1]
+      }
+      dict unset spare_flops $chain
     }
 
     set previous [[$block findBTerm $input_port] getNet]
@@ -89,5 +102,8 @@ dict for {clock flops} $domains {
     $output connect $previous
     puts "Scan: chain $input_port to $output_port on $clock, [llength $members] flops"
     incr chain_count
+  }
+  if {[dict size $spare_flops]} {
+    error "Scan: spare flops of chains [dict keys $spare_flops] are on no chain of $clock"
   }
 }
