@@ -368,7 +368,7 @@ Addresses are word addresses. Reset values are those after a core reset.
      - ``ID``
      - RO
      - 0x4C430002
-     - block identifier (bits 31:16, 0x4C43) and version (bits 15:0)
+     - block identifier (bits 31:16, 0x4C43) and version (bits 15:0); 0x4C430003 with ``count_saturate``
    * - 0x001
      - ``CTRL``
      - RW
@@ -438,7 +438,7 @@ Addresses are word addresses. Reset values are those after a core reset.
      - ``REFIT_REJECTS``
      - RO/WC
      - 0
-     - bits 15:0 targets rejected, bits 23:16 last rejected pair; a write clears bits 15:0 and keeps the pair
+     - bits 15:0 targets rejected, bits 23:16 last rejected pair; a write clears bits 15:0 and keeps the pair; the count wraps, or stops at all ones with ``count_saturate``
    * - 0x022
      - ``EST_LAST``
      - RO
@@ -448,7 +448,7 @@ Addresses are word addresses. Reset values are those after a core reset.
      - ``EST_COUNTS``
      - RO/WC
      - 0
-     - bits 9:0 in tolerance, bits 19:10 out of tolerance, bits 29:20 not observed, each wrapping; a write clears all three
+     - bits 9:0 in tolerance, bits 19:10 out of tolerance, bits 29:20 not observed, each wrapping, or stopping at all ones with ``count_saturate``; a write clears all three
    * - 0x030 to 0x03B
      - ``FACTOR0`` to ``11``
      - RO
@@ -479,9 +479,21 @@ apart:
    * - 1.1 and 1.2
      - 0x4C430001
      - no effect; the counts clear only at a core reset
-   * - 1.3
+   * - 1.3, 1.4, and 1.5 without the change
      - 0x4C430002
      - clear the counts; ``REFIT_REJECTS`` keeps its last rejected pair
+   * - 1.5 with the change ``count_saturate``
+     - 0x4C430003
+     - as 0x4C430002
+
+The change ``count_saturate`` (release 1.5, made in metal on the spare-cell
+base) stops each of the four counts at all ones: a count event at 1023 (an
+outcome count) or 65,535 (the reject count) leaves the count there, where
+the earlier releases wrap it to 0. A write to the register still clears its
+counts. A count event in the cycle of the clear is counted after it, so the
+count then reads 1, also when it stood at all ones. Bits 23:16 of
+``REFIT_REJECTS`` still take every rejected pair, whether or not the count
+moved.
 
 A pair is {slice[1:0], profile[5:0]}. Target values are numbered 0 to 15: values
 0 to 3 are the diagonal entries T00 to T33, and values 4 to 15 the real and
@@ -515,7 +527,7 @@ Where requests meet
    * - loaded bit
      - commit or ``REFIT_CMD`` set, core reset clear
      - reset wins
-   * - a count of ``REFIT_REJECTS`` or ``EST_COUNTS`` (1.3)
+   * - a count of ``REFIT_REJECTS`` or ``EST_COUNTS`` (1.3 on, also at all ones with ``count_saturate``)
      - host write that clears it, count event (a target rejected, a pair left)
        in the cycle in which the clear applies
      - the clear applies first and the event is counted after it, so the count
