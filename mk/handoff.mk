@@ -199,6 +199,9 @@ handoff-baseline:
 		$(HANDOFF_BASELINE)/constraints/$(level).$(mode).sdc))
 	$(if $(GRADE),@$(call handoff_files,copy) --target $@ constraints/$(GRADE).tcl $(HANDOFF_BASELINE)/constraints/$(GRADE).tcl \
 		$(foreach level,$(HANDOFF_LEVELS),$(FLOW_DIR)/$(level)/$(GRADE).tcl $(HANDOFF_BASELINE)/margins/$(level)_$(GRADE).tcl))
+	$(if $(VARIANT),@$(call handoff_files,copy) --target $@ \
+		$(foreach level,$(HANDOFF_LEVELS),$(FLOW_DIR)/$(level)/$(VARIANT).tcl $(HANDOFF_BASELINE)/margins/$(level)_$(VARIANT).tcl \
+		$(FLOW_DIR)/$(level)/spare_plan.tcl $(HANDOFF_BASELINE)/spares/$(level)_spare_plan.tcl))
 endif
 
 handoff-manifest:
