@@ -226,9 +226,10 @@ equiv-lc_slice-placed: place-lc_slice
 
 # Tests
 # The model and check tests, the unit benches of the generator and the refit
-# core, and the sign-off command's lock, design and bench checks at both
-# levels and on the changed top of each ECO. The 1.125 GHz grade's bench is
-# the changed top's, so its configurations take the lock and design checks.
+# core and its reject count, and the sign-off command's lock, design and
+# bench checks at both levels and on the changed top of each ECO. The
+# 1.125 GHz grade's and the spare-cell base's bench is release 1.3's, so
+# their configurations take the lock and design checks.
 SIGNOFF_OUT := $(BUILD)/signoff
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -251,6 +252,12 @@ test-function:
 	$(MAKE) --no-print-directory grade-sources GRADE=g1125 BUILD=$(BUILD)/g1125
 	signoff run signoff/lc_slice-g1125.toml -D build=$(BUILD)/g1125 --only lock,design --out $(SIGNOFF_OUT)/function-lc_slice-g1125
 	signoff run signoff/lc_top-g1125.toml -D build=$(BUILD)/g1125 --only lock,design --out $(SIGNOFF_OUT)/function-lc_top-g1125
+	$(MAKE) --no-print-directory grade-sources VARIANT=sp BUILD=$(BUILD)/sp
+	signoff run signoff/lc_slice-sp.toml -D build=$(BUILD)/sp --only lock,design --out $(SIGNOFF_OUT)/function-lc_slice-sp
+	signoff run signoff/lc_top-sp.toml -D build=$(BUILD)/sp --only lock,design --out $(SIGNOFF_OUT)/function-lc_top-sp
+	$(MAKE) --no-print-directory eco-count-saturate-sources VARIANT=sp BUILD=$(BUILD)/sp
+	signoff run signoff/lc_top-eco2.toml -D build=$(BUILD)/sp -D eco_build=$(BUILD)/sp/eco/count_saturate \
+		--only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-lc_top-eco2
 
 test: test-model test-units test-function
 
@@ -260,6 +267,6 @@ early: place-lc_slice place-lc_top
 	signoff run $(CONFIG_lc_top) $(SIGNOFF_VARS) --early $(BUILD)/lc_top/pnr/10_detail_place.def --out $(SIGNOFF_OUT)/early-lc_top
 
 # What CI runs on every landing
-ci: test test-checks test-timing test-rcfit test-handoff test-eco-count-clear-handoff check-scan check-reset equiv-lc_slice-placed early
+ci: test test-checks test-timing test-rcfit test-handoff test-eco-count-clear-handoff test-eco-count-saturate check-scan check-reset equiv-lc_slice-placed early
 	python3 scripts/check_floorplan.py lc_slice --build $(BUILD)
 	python3 scripts/check_floorplan.py lc_top --build $(BUILD)

@@ -559,6 +559,14 @@ foreach bit [lsort -integer [dict keys $revision_ties]] {
   }
   $net setDoNotTouch 1
   lappend kept_nets $net
+
+  # The twin drives a net of its own with no load, so that a change that
+  # moves the bit onto it rewires a connected cell of the base
+  set twin_net [odb::dbNet_create $block revision_twin_${bit}_out]
+  $twin_net setSigType SIGNAL
+  [output_of $twin] connect $twin_net
+  $twin_net setDoNotTouch 1
+  lappend kept_nets $twin_net
   lappend revisions [list $bit [$tie getName] [$twin getName] [$net getName]]
 }
 

@@ -1,0 +1,19 @@
+# The top of the spare-cell base: release 1.3's RTL and bench at 1.0625 GHz
+# with spare cells and the identifier's revision bits on tie cells, built
+# with make VARIANT=sp in its own folder, holding the base's slice
+include = ["signoff/lc_top.limits.toml", "signoff/lc_top.power.toml", "signoff/lc_top.common.toml", "signoff/spares.toml"]
+name = "lc_top-sp"
+design = "$build/src/lc_top.json"
+
+# The variant's build folder; another is given with -D build=FOLDER. The
+# slice is the base's, of the same folder.
+[vars]
+build = "build/sp"
+grade = ""
+slice_build = "$build"
+slice_run = "$build/signoff/lc_slice"
+
+[files]
+synth = "$build/lc_top/synth/lc_top.v"
+def = "$build/lc_top/final/lc_top.def"
+gds = "$build/lc_top/final/lc_top.gds"
