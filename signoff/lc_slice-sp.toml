@@ -1,6 +1,6 @@
 # The slice of the spare-cell base: release 1.3's RTL and bench at
 # 1.0625 GHz with spare cells, built with make VARIANT=sp in its own folder
-include = ["signoff/lc_slice.limits.toml", "signoff/lc_slice.ports.toml", "signoff/lc_slice.common.toml", "signoff/spares.toml"]
+include = ["signoff/lc_slice.limits.toml", "signoff/lc_slice.ports.toml", "signoff/lc_slice.common.toml"]
 name = "lc_slice-sp"
 design = "$build/src/lc_slice.json"
 

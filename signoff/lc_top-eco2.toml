@@ -1,7 +1,7 @@
 # ECO count_saturate on the routed top of the spare-cell base: the change is
 # made in the base's spare cells and wiring on M1 to M4, with every cell and
 # every higher layer of the base in place. The slice is the base's.
-include = ["signoff/lc_top.limits.toml", "signoff/lc_top.power.toml", "signoff/lc_top.common.toml", "signoff/spares.toml"]
+include = ["signoff/lc_top.limits.toml", "signoff/lc_top.power.toml", "signoff/lc_top.common.toml"]
 name = "lc_top-eco2"
 design = "$eco_build/lc_top.json"
 

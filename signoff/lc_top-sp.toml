@@ -1,7 +1,7 @@
 # The top of the spare-cell base: release 1.3's RTL and bench at 1.0625 GHz
 # with spare cells and the identifier's revision bits on tie cells, built
 # with make VARIANT=sp in its own folder, holding the base's slice
-include = ["signoff/lc_top.limits.toml", "signoff/lc_top.power.toml", "signoff/lc_top.common.toml", "signoff/spares.toml"]
+include = ["signoff/lc_top.limits.toml", "signoff/lc_top.power.toml", "signoff/lc_top.common.toml"]
 name = "lc_top-sp"
 design = "$build/src/lc_top.json"
 
