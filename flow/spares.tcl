@@ -553,20 +553,20 @@ foreach bit [lsort -integer [dict keys $revision_ties]] {
   set box [$tie getBBox]
   lassign [place_row [list [list "" "" $tie] [list revision_twin_$bit $other]] \
     [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $revision_radius] tie twin
-  foreach cell [list $tie $twin] {
-    $cell setDoNotTouch 1
-    lappend kept_cells $cell
-  }
-  $net setDoNotTouch 1
-  lappend kept_nets $net
-
   # The twin drives a net of its own with no load, so that a change that
   # moves the bit onto it rewires a connected cell of the base
   set twin_net [odb::dbNet_create $block revision_twin_${bit}_out]
   $twin_net setSigType SIGNAL
   [output_of $twin] connect $twin_net
-  $twin_net setDoNotTouch 1
-  lappend kept_nets $twin_net
+
+  foreach cell [list $tie $twin] {
+    $cell setDoNotTouch 1
+    lappend kept_cells $cell
+  }
+  foreach kept [list $net $twin_net] {
+    $kept setDoNotTouch 1
+    lappend kept_nets $kept
+  }
   lappend revisions [list $bit [$tie getName] [$twin getName] [$net getName]]
 }
 
