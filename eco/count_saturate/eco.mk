@@ -162,3 +162,15 @@ test-eco-count-saturate:
 	@grep -q "no free or2 spare within 1 um of count_saturate_in_next0" $(BUILD)/test/eco_spares_reach/stop.log || \
 		{ cat $(BUILD)/test/eco_spares_reach/stop.log; echo "FAIL the mapping stopped for another reason"; exit 1; }
 	@echo "PASS the mapping stops on a gate with no spare in reach"
+	@mkdir -p $(BUILD)/test/mark_spares_bad
+	@if python3 scripts/mark_spares.py tests/cases/mark_spares_bad/layout.def tests/cases/mark_spares_bad/layout.def \
+		/dev/null --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		--mapping tests/cases/mark_spares_bad/mapping.tsv --nets tests/cases/mark_spares_bad/nets.tsv \
+		--output $(BUILD)/test/mark_spares_bad/marked.png > $(BUILD)/test/mark_spares_bad/marks.log 2>&1; then \
+	  echo "FAIL the spare marks passed a layout without spares"; exit 1; \
+	fi
+	@for line in "no spare cell (spare_\*)" "maps no gate onto a spare" "lists no changed net"; do \
+	  grep -q "^FAIL spare marks: .*$$line" $(BUILD)/test/mark_spares_bad/marks.log || \
+	    { cat $(BUILD)/test/mark_spares_bad/marks.log; echo "FAIL the spare marks did not say: $$line"; exit 1; }; \
+	done
+	@echo "PASS the spare marks stop on a layout without spares, mapping or changed nets"
