@@ -7,8 +7,9 @@ noise vector, pivots of rounded targets, seeds, estimator dwell, resets at
 each phase of an access, the floorplan's outline and the port budgets. Each
 row below is a case that broke the plan, with the fix now in the
 specification and the test or run that shows it. Rows R13 to R17 come from
-a second reading of the plan, and rows G1 to G5 from a reading of the plan
-of the 1.125 GHz grade of release 1.4.
+a second reading of the plan, rows G1 to G5 from a reading of the plan
+of the 1.125 GHz grade of release 1.4, and rows S1 to S6 from the plan of
+release 1.5's spare-cell base and its metal-only change.
 
 The testbench runs named below run in CI (``make test``, through sign-off's
 ``bench`` check on the RTL) and again in the closing run (run r21, at both
@@ -267,3 +268,78 @@ random contents or ones before the reset acts.
        sets.
      - sign-off ``levels`` check of ``lc_top-g1125`` against
        ``lc_slice-g1125``'s report, run r21
+   * - S1
+     - The 16-bit reject count reaches all ones only after 65,535 rejected
+       refits of at least 66 cycles each, some 4.3 million cycles, against
+       the bench's watchdog of 400 us and 40 s for all runs, so its
+       saturation, clears and faults could not be shown in sign-off's
+       bench.
+     - high
+     - A unit bench of the refit engine (``tests/unit/refit_rejects``)
+       starts the count near all ones and covers saturation, a clear at
+       all ones, a reject and a clear in one cycle, and a reset at all
+       ones. Four planted faults of the reject count run it through
+       sign-off's ``command`` entries.
+     - ``make test-units`` in CI, and sign-off ``faults`` of
+       ``lc_top-eco2``, run r23
+   * - S2
+     - A spare of each kind within 20 um of every register leaves one or
+       two clusters near the counts, some 12 to 25 usable two-input gates,
+       where the change needs 80 gates (46 OR2, 23 NOR2 and the wide ANDs)
+       around the 46 count registers, so the mapping would stop.
+     - high
+     - The base keeps an ECO reserve of 1.25 times the change's gates
+       within 20 um of every changed register, in clusters of their own,
+       and reports the reach before the base is frozen.
+     - the spare stage's report and ``make check-spares`` on the base,
+       and the change's mapping table (change note of ``count_saturate``,
+       *Mapping by cluster*), run r23
+   * - S3
+     - The router's ECO route runs over the whole top up to M7 and moves
+       neighbours and clock trunks whatever their wire type, so any moved
+       wire on M5 to M7 would fail the frozen layers.
+     - high
+     - The changed nets are routed alone on M1 to M4 in a scratch session
+       where every other net is held, and spliced into the patched DEF.
+       Nets that only gain a load keep their wiring and get a branch. The
+       stage stops on a router error or on any wire above M4.
+     - sign-off ``frozen`` check of ``lc_top-eco2`` (layers M5 to M9 and
+       V4 to V8, base layers, placement, clock tree), run r23
+   * - S4
+     - Spare flip-flops on ``clk_core`` alone could not serve a ``clk_bus``
+       or ``clk_reg`` fix without changing a clock tree's sinks, mixing a
+       chain or adding a crossing.
+     - medium
+     - Spare flops of each domain hang on that domain's own tree and end
+       that domain's chains: 8, 9 and the slices' chains on ``clk_core``,
+       10 and 11 in the bus stages on ``clk_bus``, 12 on ``clk_reg``.
+     - the base's scan shift check (13 and 2 chains), floorplan check and
+       sign-off ``crossings``, run r23
+   * - S5
+     - A thirteenth bench run would exceed sign-off's twelve, and the
+       changed top saturates, so it can no longer show a wrap.
+     - medium
+     - The new cases go into the existing ``count_clear`` run through
+       ``eco/count_saturate/tb.patch``. The wrap at a clear stays listed as
+       not run for release 1.3 and the base.
+     - sign-off ``design`` and ``bench`` checks of ``lc_top-eco2``, run
+       r23
+   * - S6
+     - At power-up the register file's commit flop and pair register hold
+       random values for the two edges that the reset synchronizer takes
+       to assert, so the target memory can take one random word before the
+       reset reaches them. Release 1.3's bench run ``stale_memory``
+       expects every target word to keep its fill until the first commit,
+       and fails from one of sign-off's random starts of the base's
+       synthesized top (pair 104 written from seed1). Release 1.3's
+       netlists do the same when given that start.
+     - medium
+     - Not fixed. The specification keeps target words across a core
+       reset, not across power-up, when an SRAM holds no defined data
+       anyway, and a gate on the write enable from the asynchronous reset
+       would break the reset crossing's structure and the rule that a
+       commit in flight at a core reset is written. The run stays open in
+       ``signoff/pending`` for ``lc_top-sp``.
+     - sign-off ``gatesim`` of ``lc_top-sp`` (open), and a run of release
+       1.3's synthesized top with seed1's start forced in, run r22
+

@@ -706,6 +706,245 @@ margin. A grade's settings can name ``placement_margin_rule estimate``
 instead, under which placement's own margin comes from its estimate of the
 signed-off layout, as the next section explains; g1125 does.
 
+Spare-cell base
+---------------
+
+The spare-cell base of release 1.5 (``make VARIANT=sp``, in ``build/sp``) is
+release 1.3 at 1.0625 GHz with spare cells placed in both levels, so that a
+later change can be made in the metal layers alone. It builds like a grade:
+release 1.3's RTL and bench from patched copies (``variants/sp``, whose
+README gives the reason for its RTL patch), release 1.3's dies and pin
+orders at both levels (``fixed_die``, ``fixed_pins``), its own stage
+margins and sign-off configurations ``lc_slice-sp`` and ``lc_top-sp``.
+``make signoff VARIANT=sp`` adds ``equiv-release-1-3``, which proves the
+synthesized top equal to release 1.3's RTL, and ``check-spares``, which holds
+both final layouts to the spare plan below.
+
+The base carries spare gates, spare flops and a second tie cell beside each
+revision bit. Stage ``7s_spares`` (``flow/spares.tcl``) places them after global placement and before the scan stitch, from the
+settings in ``flow/LEVEL/spare_plan.tcl``. The names of all spare cells
+begin with ``spare_`` or ``revision_twin_``, so that a configuration can list
+them by pattern.
+
+Clusters
+~~~~~~~~
+
+Spare gates stand in clusters. Every cluster (``c01`` and on) holds one cell
+of each kind below, all LVT, and a tie pair. Each gate input is on the
+cluster's tie-low net (``spare_c07_low`` for cluster ``c07``) and each output
+is open. The tie-high cell drives ``spare_c07_high`` alone, for re-tying.
+Gates are named after their cluster and kind (``spare_c07_or2``), and where a
+cluster holds several of a kind, with a number (``spare_r01_or2_3``). The
+drives are the smallest that the technology set-up allows, since the
+``xp33`` and ``xp5`` cells of NAND2, NOR2, AOI22, OAI22, XOR2 and XNOR2 are
+on the don't-use list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - inputs
+   * - ``inv1``, ``inv3``
+     - ``INVx1``, ``INVx3``
+     - 1 each
+   * - ``buf2``, ``buf4``
+     - ``BUFx2``, ``BUFx4``
+     - 1 each
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 2 each
+   * - ``and4``, ``and5``
+     - ``AND4x1``, ``AND5x1``
+     - 4, 5
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1``, ``OAI22x1``
+     - 4 each
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x1``, ``XNOR2x1``
+     - 2 each
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - 
+
+A cluster is 16 cells, and its tie-low cell drives 33 inputs.
+
+Every register of a level's own logic must have a spare of each kind within
+20 um, measured from the register's centre to the spare cell's centre. The
+slices' registers seen from the top and the SRAMs do not count. The stage
+places each cell of a cluster within 2.5 um of the cluster's point. A
+register can still move after the stage, when the legalizer makes room for
+hold buffers and the clock tree. From the stage's trial legalization to the
+final layout 99.9% of the registers moved by less than 2 um, so the cluster
+points must bring every register within 20 - 2.5 - 2 = 15.5 um.
+
+The stage finds the points as follows.
+
+#. It legalizes a copy of the placement, takes each register's centre from
+   it, and puts every cell back where global placement left it. Global
+   placement leaves some registers where no rows run (beside the SRAMs and in
+   the channels), and the legalizer moves them by up to 11 um.
+#. Candidate points lie every 2 um on the rows, which are cut at the macros
+   and their halos.
+#. A greedy cover picks, time after time, the candidate that brings the most
+   registers not yet covered within 15.5 um, until every register is
+   covered.
+#. While all spares stay within the level's cell target, about 2% of release
+   1.3's placed cells (600 at the top, 250 in the slice), more points are
+   added by the same rule at half the radius, so that they go where
+   registers are dense.
+
+Each cell then takes the nearest run of free sites to its point. A site is
+free where global placement left no cell. Where none is free within the
+radius, the cell goes over global placement's cells, which the legalizer
+moves aside. Macros, halos, taps, blockages and cells already placed by the
+stage are never used. Every cell that the stage places is ``LOCKED`` and
+every spare but the flops is dont_touch, and so are the cluster nets. The
+legalizer, the repairs, the clock tree and the ECO stage all keep them. The
+repair would otherwise split every cluster's tie-low net. It reports the tie
+cells that it leaves alone for dont_touch, 15 in the slice and 34 at the top,
+one of them a revision tie cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``lc_slice``
+     - ``lc_top``
+   * - registers
+     - 2,245
+     - 5,166
+   * - clusters for the reach, for the cell target, for the reserve
+     - 12, 3, 0
+     - 28, 0, 5
+   * - spare gates and tie cells
+     - 240
+     - 563
+   * - spare flops and their tie cells
+     - 8
+     - 40
+   * - all spares, and their share of the cells at global placement
+     - 248, 2.0% of 12,605
+     - 603, 2.3% of 26,235
+   * - worst distance to a kind at the stage
+     - 17.0 um (``aoi22``)
+     - 17.3 um (``aoi22``)
+   * - worst distance to a kind in the final layout
+     - 16.9 um (``nor2``)
+     - 17.3 um (``aoi22``)
+
+At the top, 14 clusters stand in the logic column west of the slices, 9 in
+the channels between the slices, where estimator taps and slice port
+registers sit, and 5 in the east strip among the second bus stage's
+registers. The reach alone needs more than the top's target, so the top
+gets no further clusters. In the slice, 15 clusters spread over the logic
+round the SRAM row.
+
+ECO reserve
+~~~~~~~~~~~
+
+The planned change of the outcome and reject counts needs gates near the
+count registers. Per 10-bit count of the estimator it takes 10 OR2, 5 NOR2,
+1 AND5 and 1 AND2 cells, with one inverter for the three counts, and for
+the 16-bit reject count 16 OR2, 8 NOR2, 1 AND5, 1 AND4, 1 AND2 and one
+inverter. The reserve is 1.25 times that, rounded up, within 20 um of every
+register of the group. Each group gets its cells at the candidate point
+whose farthest register of the group is nearest, in clusters of their own
+(``r01`` and on) that hold at most 48 tie-low loads each, with the kinds
+dealt out in turn. Their cells stand within 6 um of the point, so the
+stage fails unless every register of the group lies within
+20 - 6 - 2 = 12 um of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - clusters, point
+     - required within 20 um of every register
+     - found (least over the group)
+   * - estimator
+     - ``u_estimator.count_in``, ``count_out``, ``count_unobserved``, 30
+     - ``r01`` to ``r03``, (38.7, 133.2) um
+     - 38 OR2, 19 NOR2, 4 AND5, 4 AND2, 2 INV
+     - 60, 31, 8, 8, 6
+   * - refit
+     - ``u_refit.reject_count``, 16
+     - ``r04``, ``r05``, (28.7, 129.2) um
+     - 20 OR2, 10 NOR2, 2 AND5, 2 AND4, 2 AND2, 2 INV
+     - 60, 31, 8, 4, 8, 6
+
+The two groups lie within reach of each other's reserve, so both changes
+can be made at once: together they need 58 OR2, 29 NOR2, 6 AND5, 2 AND4,
+6 AND2 and 4 inverters, and every register of either group has 60, 31, 8,
+4, 8 and 6 of them within 20 um.
+
+Spare flops
+~~~~~~~~~~~
+
+Each scan chain ends in spare flops on its own clock: four per chain at the
+top (chains 8 and 9 on ``clk_core``, 10 and 11 on ``clk_bus``, 12 on
+``clk_reg``) and two per chain in the slice (chains 0 and 1). They are
+``SDFHx1`` cells, LVT like every flop, named ``spare_ff_CHAIN_N``. Each takes
+the root net of its clock before the tree is built, so the tree builder
+takes it as a sink, the scan enable of the nearest register of its domain,
+and its own tie-low cell on D (``spare_ff_10_2_tielo``). The flops are not
+dont_touch, since a dont_touch flop stops the tree builder. The scan stitch
+puts a chain's spare flops last in the chain, in the order of their numbers.
+
+A domain's spare flops are spread over its registers. The first stands
+beside the register nearest the domain's mean and each further one beside
+the register farthest from those already placed. The flops of ``clk_bus``
+stand only among the bus stages' registers, four in each stage, and not
+beside the bus reset synchronizer at the north pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, clock
+     - spare flops
+     - farthest register from a spare flop of its clock, at the stage
+   * - ``lc_top``, ``clk_core``
+     - 8
+     - 49.5 um
+   * - ``lc_top``, ``clk_bus``
+     - 8
+     - 19.3 um
+   * - ``lc_top``, ``clk_reg``
+     - 4
+     - 6.4 um
+   * - ``lc_slice``, ``clk_core``
+     - 4
+     - 35.4 um
+
+Revision field
+~~~~~~~~~~~~~~
+
+The base's netlist holds one tie cell per bit of the identifier's revision
+field, ``u_reg_file.u_revision.g_bit[N].g_low.u_tie`` (TIELO) or
+``...g_high.u_tie`` (TIEHI), each driving one net into the read logic. The
+stage legalizes each of them and places a tie cell of the other value,
+``revision_twin_N``, on the next sites of the same row. The twin drives a
+net of its own without a load (``revision_twin_N_out``), so that it is a
+connected cell of the base, which a later change only rewires. Both cells
+and both nets are dont_touch. To read 0x0003 in place of 0x0002, bit 0's
+read pins move from the net of its TIELO cell to the net of
+``revision_twin_0``, as ``count_saturate`` does.
+
+Checks
+~~~~~~
+
+The stage writes ``reports/spares.tsv`` with the registers, the spares, the
+reserve and the nets that must keep their pins, and fails unless
+``scripts/spare_report.py`` passes on it. The script gives the spares by
+kind, the cluster points, the worst distance of each kind, the reserve found
+and the spare flops' reach, and exits 1 when a register lies over 20 um from
+a kind or a group is short. Given a later DEF of the level with ``--def``,
+it also fails when a spare or revision cell moved, changed its cell or is
+missing, or when a kept net gained or lost a pin, such as a buffer. The
+figures above come from builds of both levels through the final stage,
+checked that way on the final DEF.
+
 GDS and views
 -------------
 
@@ -866,6 +1105,18 @@ The rule (``scripts/derive_margins.py``):
    (5 ps) less. A higher figure raises it whatever it costs. Without that
    band, a figure near a step edge (the top's detailed route at 15.1 and
    11.1 ps in two rounds) would flip the margin with every rebuild.
+5. A stage's figure can move with its own margin, since the margin changes
+   the layout that is measured. Where a build at one margin asks for more
+   and a build at a higher margin allows less, neither confirms itself.
+   The margin is then found by halving between the two in 5 ps steps, and
+   the lowest margin whose own build passes rule 4 stands. Where two
+   adjacent steps both fail, the higher one stands and the case is listed
+   as open. The 1.125 GHz grade's top clock tree read 15 ps at 5 and 5 ps
+   at 15, and 10 confirmed itself (run r20). The spare-cell base's top
+   clock tree read 40 ps at 5, 25 at 20, 5 at 30 and 5 at 40, and 25
+   confirmed itself (run r22). There most of the 1,000 worst endpoints are
+   scan-enable pins, whose tree the later stages build again, so the
+   figure follows how that tree comes out rather than the repair's target.
 
 The check fails where a margin in use lies under what the rule gives or two
 steps over it, or where an endpoint is not timed at a stage. ECO margins are

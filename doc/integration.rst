@@ -37,21 +37,58 @@ block take either grade unchanged, and its timing must use the views of the
 grade that it places. Both grades have the same RTL, so ``ID`` reads
 0x4C430002 in both and software cannot tell them apart.
 
+Release 1.5 adds a spare-cell base of release 1.3 at 1.0625 GHz
+(``make handoff VARIANT=sp``, views in ``build/sp/handoff``), built so that a
+late fix needs new masks for M1 to M4 and their vias only, and the first
+such fix, the change ``count_saturate``, which stops the four event counts
+at all ones (``make eco-count-saturate-handoff VARIANT=sp``, views in
+``build/sp/eco/count_saturate/handoff``). Both take the same slot: ``make
+grade-compare-handoff VARIANT=sp`` shows the base's LEFs and pin orders
+equal to release 1.3's byte for byte, and ``make
+eco-count-saturate-check-handoff VARIANT=sp`` shows the changed top's LEF,
+pin order and stand-alone constraints and every slice view equal to the
+base's. A chip that takes 1.5 takes the base's views. A chip built with the
+base's masks takes the change by new masks for M1, V1, M2, V2, M3, V3 and M4
+alone, and its timing must then be redone with the changed top's Liberty
+and parasitics. Cells, fill, taps and every layer from V4 up stay the
+base's.
+
+Software tells the builds apart by ``ID`` as far as their functions differ.
+Release 1.3, the 1.125 GHz grade and the base all read 0x4C430002, since
+they share one function. The changed top reads 0x4C430003. A chip's records
+must therefore name the grade and whether the block is the base by the
+views that were placed, since neither the grade nor the base can be told
+from release 1.3 on silicon. The grade has no spare cells and cannot take a
+metal-only change.
+
 .. list-table::
    :header-rows: 1
 
-   * - grade
+   * - build
      - ``clk_core``
+     - ``ID``
      - views
      - sign-off
    * - release 1.3
      - 1.0625 GHz, 941.176 ps
+     - 0x4C430002
      - ``build/eco/count_clear/handoff``
      - ``lc_slice``, ``lc_top-eco1``
    * - ``g1125``
      - 1.125 GHz, 888.888 ps
+     - 0x4C430002
      - ``build/g1125/handoff``
      - ``lc_slice-g1125``, ``lc_top-g1125``
+   * - 1.5, spare-cell base
+     - 1.0625 GHz, 941.176 ps
+     - 0x4C430002
+     - ``build/sp/handoff``
+     - ``lc_slice-sp``, ``lc_top-sp``
+   * - 1.5 with ``count_saturate``
+     - 1.0625 GHz, 941.176 ps
+     - 0x4C430003
+     - ``build/sp/eco/count_saturate/handoff``
+     - ``lc_slice-sp``, ``lc_top-eco2``
 
 .. list-table::
    :header-rows: 1

@@ -174,3 +174,31 @@ test-eco-count-saturate:
 	    { cat $(BUILD)/test/mark_spares_bad/marks.log; echo "FAIL the spare marks did not say: $$line"; exit 1; }; \
 	done
 	@echo "PASS the spare marks stop on a layout without spares, mapping or changed nets"
+
+# Sign-off of the changed top against the base, then the own checks of the
+# changed top: flat timing and clock arrivals with the base's slice in place,
+# and the SLVT share of the final layouts. Every step runs, and make fails at
+# the end if any failed.
+ECO_COUNT_SATURATE_CHECKS := $(ECO_COUNT_SATURATE)/checks
+ECO_COUNT_SATURATE_CHECK_VARS = TIMING_BUILD=$(ECO_COUNT_SATURATE)/timing CHECKS_BUILD=$(ECO_COUNT_SATURATE_CHECKS) \
+	SIGNOFF_RUN_lc_top=$(ECO_COUNT_SATURATE_SIGNOFF) FLAT_LAYOUT_lc_top=$(ECO_COUNT_SATURATE_FINAL)/lc_top.def \
+	VT_DEF_lc_slice=$(ECO_COUNT_SATURATE_BASE)/lc_slice/final/lc_slice.def VT_DEF_lc_top=$(ECO_COUNT_SATURATE_FINAL)/lc_top.def \
+	VT_DEPENDS=
+
+.PHONY: eco-count-saturate-signoff eco-count-saturate-checks
+eco-count-saturate-signoff: eco-count-saturate-synth
+	@failed=""; \
+	signoff run signoff/lc_top-eco2.toml -D build=$(ECO_COUNT_SATURATE_BASE) -D eco_build=$(ECO_COUNT_SATURATE) \
+	  --out $(ECO_COUNT_SATURATE_SIGNOFF) $(SIGNOFF_FLAGS) || failed="$$failed lc_top-eco2"; \
+	$(MAKE) --no-print-directory eco-count-saturate-checks || failed="$$failed eco-count-saturate-checks"; \
+	if [ -n "$$failed" ]; then echo "eco count_saturate sign-off: failed:$$failed"; exit 1; fi
+
+eco-count-saturate-checks:
+	@mkdir -p $(ECO_COUNT_SATURATE_CHECKS); failed=""; \
+	for target in $(addprefix flat-timing-,$(FLAT_CORNERS)) $(addprefix clock-arrivals-lc_top-,$(ARRIVAL_CORNERS)); do \
+	  $(MAKE) --no-print-directory $$target $(ECO_COUNT_SATURATE_CHECK_VARS) || failed="$$failed $$target"; \
+	done; \
+	$(MAKE) --no-print-directory check-vt-share $(ECO_COUNT_SATURATE_CHECK_VARS) | tee $(ECO_COUNT_SATURATE_CHECKS)/vt_share.txt \
+	  || failed="$$failed check-vt-share"; \
+	if [ -n "$$failed" ]; then echo "eco count_saturate checks: failed:$$failed"; exit 1; fi; \
+	echo "eco count_saturate checks: every check passed"
