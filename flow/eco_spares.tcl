@@ -239,6 +239,39 @@ close $stream
 # A new net, or one that lost a pin, is routed whole. A net that only gained
 # pins keeps its wiring and gets a branch to each new pin, since its wiring
 # may reach layers that the patch must leave as they are.
+# A net whose wiring lies on the patch's layers alone is routed whole too,
+# which leaves the router free to rebuild it where the new pins join.
+set top_level [[[[ord::get_db] getTech] findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel]
+
+proc layer_level {layer} {
+  if {[$layer getType] eq "ROUTING"} {
+    return [$layer getRoutingLevel]
+  }
+  return [[$layer getUpperLayer] getRoutingLevel]
+}
+
+proc wire_above {net level} {
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      foreach box [$via getBoxes] {
+        if {[layer_level [$box getTechLayer]] > $level} {
+          return 1
+        }
+      }
+    } elseif {[layer_level [$shape getTechLayer]] > $level} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set whole 0
 set branch 0
 set report [open $::env(ECO_NETS) w]
@@ -254,7 +287,7 @@ dict for {name before} $touched {
       set lost 1
     }
   }
-  if {$name in $created || $lost || [$net getWire] eq "NULL"} {
+  if {$name in $created || $lost || [$net getWire] eq "NULL" || ![wire_above $net $top_level]} {
     puts $report "$name\twhole"
     incr whole
   } else {

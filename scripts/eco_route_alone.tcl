@@ -287,16 +287,17 @@ foreach name $changed {
       incr faults
     }
   }
-  # A net that gains a branch keeps its wiring. Only a minimum-area patch
-  # where the branch joins may go, since the branch's metal takes its place.
+  # A net that gains a branch keeps its wiring above the patch's layers. On
+  # them the router may rebuild it where the branch joins, and a minimum-area
+  # patch may go where the branch's metal takes its place.
   set patches_dropped 0
   if {$name in $branch} {
     foreach shape $taken {
-      if {$shape in [dict get $old_patches $name] && [within_top $shape]} {
-        incr patches_dropped
-      } else {
+      if {![within_top $shape]} {
         puts $report "$name\tFAIL its wiring lost [join $shape { }]"
         incr faults
+      } elseif {$shape in [dict get $old_patches $name]} {
+        incr patches_dropped
       }
     }
   }

@@ -116,12 +116,25 @@ def drawn(line, geometry_of, widths, units):
     return True
 
 
-def branch_lines(name, old_lines, new_lines, widths, units):
+def low_line(line, low_layers, low_vias):
+    """True for a routing line that lies on the patch's layers alone."""
+    words = line.replace("(", " ( ").replace(")", " ) ").split()
+    words = words[2:] if words[:2] == ["+", "ROUTED"] else words[1:]
+    if not words or words[0] not in low_layers:
+        return False
+    vias = [word for word in words[1:] if word not in ("(", ")", "*", "RECT", "TAPER")
+            and not word.lstrip("-").isdigit()]
+    return all(via in low_vias for via in vias)
+
+
+def branch_lines(name, old_lines, new_lines, widths, units, low_layers, low_vias):
     """The old wiring of a net that gained pins, with the lines of its new branches.
 
-    The router keeps a net's wiring and adds the branches, but it takes off a
-    minimum-area patch where a branch's metal makes it needless. Such a patch
-    goes here too, and any other line that the route left out stops the splice.
+    The router keeps a net's wiring above the patch's layers and adds the
+    branches. On the patch's layers it may rebuild the wiring where a branch
+    joins, or take off a minimum-area patch that the branch's metal makes
+    needless. Such lines go here too, and any other line that the route left
+    out stops the splice.
     """
     new_geometry = geometry(new_lines, widths, units)
     kept = []
@@ -129,10 +142,10 @@ def branch_lines(name, old_lines, new_lines, widths, units):
     for line in old_lines:
         if drawn(line, new_geometry, widths, units):
             kept.append(line)
-        elif " RECT " in line:
+        elif low_line(line, low_layers, low_vias):
             dropped += 1
         else:
-            sys.exit(f"FAIL net {name} lost routing of its own in the scratch route: {line.strip()}")
+            sys.exit(f"FAIL net {name} lost routing above the patch's layers in the scratch route: {line.strip()}")
     kept_geometry = geometry(kept, widths, units)
     extra = [line for line in new_lines if not drawn(line, kept_geometry, widths, units)]
     return kept, extra, dropped
@@ -153,7 +166,12 @@ def main():
     parser.add_argument("nets", help="changed nets of the patch, by how they are routed")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--top-layer", default="M4", help="highest layer of the patch's wiring")
     args = parser.parse_args()
+
+    top = int(args.top_layer.lstrip("M"))
+    low_layers = {f"M{level}" for level in range(1, top + 1)}
+    low_vias = {f"VIA{level}{level + 1}" for level in range(1, top)}
 
     widths = read_widths(args.lef)
     with open(args.patched) as stream:
@@ -194,7 +212,7 @@ def main():
             lines = as_routing(new_lines)
             counts["lines"] += len(new_lines)
         else:
-            kept, extra, dropped = branch_lines(name, old_lines, new_lines, widths, units)
+            kept, extra, dropped = branch_lines(name, old_lines, new_lines, widths, units, low_layers, low_vias)
             if not extra:
                 sys.exit(f"FAIL the scratch route added no wiring to net {name}")
             lines = as_routing(kept + extra)
@@ -214,7 +232,8 @@ def main():
     with open(args.output, "w") as stream:
         stream.write("".join(pieces))
     print(f"splice: {counts['whole']} nets routed whole, {counts['branch']} with a branch, "
-          f"{counts['lines']} routing lines from the scratch route, {counts['patches']} patches taken off")
+          f"{counts['lines']} routing lines from the scratch route, {counts['patches']} old lines of branched nets "
+          "rebuilt on the patch's layers")
 
 
 if __name__ == "__main__":

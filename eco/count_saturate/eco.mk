@@ -111,7 +111,7 @@ eco-count-saturate:
 	    --edits $(ECO_COUNT_SATURATE_PNR)/edits.tsv; \
 	  echo "eco count_saturate: 16_rewire"; \
 	  $(call eco_count_saturate_stage,flow/eco_spares.tcl,$(ECO_COUNT_SATURATE_START).odb,$(ECO_COUNT_SATURATE_PNR)/16_rewire,16_rewire,\
-	    ECO_EDITS=$(ECO_COUNT_SATURATE_PNR)/edits.tsv); \
+	    ECO_EDITS=$(ECO_COUNT_SATURATE_PNR)/edits.tsv ECO_TOP_LAYER=$(ECO_COUNT_SATURATE_TOP_LAYER)); \
 	  grep "^Spare patch" $(ECO_COUNT_SATURATE_PNR)/logs/16_rewire.log; \
 	  echo "eco count_saturate: 17_route_alone"; \
 	  $(call eco_count_saturate_stage,scripts/eco_route_alone.tcl,,,17_route_alone,\
@@ -120,7 +120,8 @@ eco-count-saturate:
 	  grep "^Route alone" $(ECO_COUNT_SATURATE_PNR)/logs/17_route_alone.log; \
 	  echo "eco count_saturate: 18_splice"; \
 	  python3 scripts/eco_route_splice.py $(ECO_COUNT_SATURATE_PNR)/16_rewire.def $(ECO_COUNT_SATURATE_PNR)/17_route_alone.def \
-	    $(ECO_COUNT_SATURATE_PNR)/nets.tsv --lef $(ECO_COUNT_SATURATE_LEFS) --output $(ECO_COUNT_SATURATE_PNR)/18_splice.def; \
+	    $(ECO_COUNT_SATURATE_PNR)/nets.tsv --lef $(ECO_COUNT_SATURATE_LEFS) --top-layer $(ECO_COUNT_SATURATE_TOP_LAYER) \
+	    --output $(ECO_COUNT_SATURATE_PNR)/18_splice.def; \
 	  echo "eco count_saturate: 19_final"; \
 	  $(call eco_count_saturate_stage,scripts/eco_route_final.tcl,,$(ECO_COUNT_SATURATE_FINAL)/lc_top,19_final,\
 	    ECO_DEF=$(ECO_COUNT_SATURATE_PNR)/18_splice.def); \
