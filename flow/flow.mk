@@ -182,11 +182,16 @@ doc/images/lc_top_labelled.png: $(BUILD)/lc_top/pnr/10_detail_place.odb $(FLOW_D
 		--slice-size 67.392 83.7 --sram-size 16.72 84 --output $(BUILD)/lc_top/pnr/placed_labelled.png
 	convert $(BUILD)/lc_top/pnr/placed_labelled.png -resize 560 -colors 64 PNG8:$@
 
+# The top is drawn without its M6 and M7 wiring and their vias, which cover
+# the slices
+IMAGE_HIDE_lc_top := M6 M7 V5 V6
+IMAGE_HIDE_lc_slice :=
+
 define routed_image_rule
 doc/images/$(1)_routed.png: $(BUILD)/$(1)/final/$(1).odb $(FLOW_DIR)/image.tcl
 	@mkdir -p $$(@D) $(BUILD)/$(1)/pnr/logs
 	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) TECH_TCL=$(TECH_TCL) \
-	SLICE_VIEWS=$(SLICE_VIEWS) CORNER=SS IMAGE_DEF=$(BUILD)/$(1)/final/$(1).def \
+	SLICE_VIEWS=$(SLICE_VIEWS) CORNER=SS IMAGE_DEF=$(BUILD)/$(1)/final/$(1).def IMAGE_HIDE_LAYERS='$(IMAGE_HIDE_$(1))' \
 	IMAGE_FILE=$(BUILD)/$(1)/final/routed_full.png QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_splash $(FLOW_DIR)/image.tcl > $(BUILD)/$(1)/pnr/logs/image_routed.log 2>&1
 	convert $(BUILD)/$(1)/final/routed_full.png -resize $(IMAGE_WIDTH) -colors 32 PNG8:$$@

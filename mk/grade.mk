@@ -108,7 +108,7 @@ doc/images/lc_top_$(BUILD_NAME)_routed.png: $(BUILD)/lc_top/final/lc_top.odb flo
 	@test -n "$(BUILD_NAME)" || { echo "FAIL no GRADE or VARIANT to draw"; exit 1; }
 	@mkdir -p $(@D) $(BUILD)/lc_top/pnr/logs
 	LEVEL=lc_top PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow TECH_TCL=$(TECH_TCL) \
-	SLICE_VIEWS=$(SLICE_VIEWS) CORNER=SS IMAGE_DEF=$(BUILD)/lc_top/final/lc_top.def \
+	SLICE_VIEWS=$(SLICE_VIEWS) CORNER=SS IMAGE_DEF=$(BUILD)/lc_top/final/lc_top.def IMAGE_HIDE_LAYERS='$(IMAGE_HIDE_lc_top)' \
 	IMAGE_FILE=$(BUILD)/lc_top/final/routed_full.png QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_splash flow/image.tcl > $(BUILD)/lc_top/pnr/logs/image_routed.log 2>&1
 	convert $(BUILD)/lc_top/final/routed_full.png -resize $(IMAGE_WIDTH) -colors 32 PNG8:$@

@@ -94,22 +94,26 @@ How the patch is made
 #. Rewire (``flow/eco_spares.tcl``, stage ``16_rewire``). In a session on
    the base's database, the spare inputs leave their tie-low nets for the
    patch's nets, each count flop's D pin moves to its OR2, and the read
-   logic of identifier bit 0 moves to a new net driven by
-   ``revision_twin_0``. The old tie-low cell keeps its net without loads.
-   The dont_touch marks of spares, ties and their nets come off for the
-   edit and go back after it.
+   logic of identifier bit 0 moves to the net of ``revision_twin_0``
+   (``revision_twin_0_out``), which the base gives the twin without a load.
+   The old tie-low cell keeps its net without loads. The dont_touch marks
+   of spares, ties and their nets come off for the edit and go back after
+   it.
 #. Route alone (``scripts/eco_route_alone.tcl``, ``17_route_alone``). In a
    scratch session read from the patched DEF, every other net is turned into
    special wiring with the shapes of its wire, so that the router can
    neither move nor route it. The clock nets keep their routed form, because
    special wiring loses their non-default spacing; the session stops if the
-   route changed any of their shapes. A net that lost a pin, or is new, is
-   routed whole, after a check that all its old wiring lies on M1 to M4. A
-   net that only gained pins (the QN nets and the two load nets) keeps its
-   wiring and gets a branch to each new pin, since that wiring can reach M5.
+   route changed any of their shapes. A net that is new, lost a pin, or has
+   all its wiring on M1 to M4 is routed whole. A net that only gained pins
+   and has wiring above M4 (a QN net that reaches the read logic, say) keeps
+   every line above M4, and the router adds a branch to each new pin and may
+   rebuild its lines on M1 to M4 where the branch joins. The changed nets
+   are held to M2 to M4, and the stage stops on any new wire above M4.
 #. Splice (``scripts/eco_route_splice.py``, ``18_splice.def``). The new
-   wiring of the changed nets replaces theirs in the patched DEF. A branch
-   is added to the net's old routing lines.
+   wiring of the changed nets replaces theirs in the patched DEF. A branched
+   net keeps its old lines but those on M1 to M4 that the route rebuilt,
+   and takes the branch's lines.
 #. Final (``scripts/eco_route_final.tcl``). The spliced DEF is read back and
    checked: placement, both supply grids, every changed net routed, no
    wiring fault, no antenna violation and no routing violation. It is then
