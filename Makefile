@@ -267,6 +267,6 @@ early: place-lc_slice place-lc_top
 	signoff run $(CONFIG_lc_top) $(SIGNOFF_VARS) --early $(BUILD)/lc_top/pnr/10_detail_place.def --out $(SIGNOFF_OUT)/early-lc_top
 
 # What CI runs on every landing
-ci: test test-checks test-timing test-rcfit test-handoff test-eco-count-clear-handoff test-eco-count-saturate check-scan check-reset equiv-lc_slice-placed early
+ci: test test-checks test-timing test-rcfit test-handoff test-eco-count-clear-handoff test-eco-count-saturate test-eco-count-saturate-handoff check-scan check-reset equiv-lc_slice-placed early
 	python3 scripts/check_floorplan.py lc_slice --build $(BUILD)
 	python3 scripts/check_floorplan.py lc_top --build $(BUILD)

@@ -7,7 +7,10 @@ each clock's port delays count from: the constraints choose the register
 nearest the mean clock arrival of the layout, so a change elsewhere in the
 layout can choose another register with the same figures. Every other
 difference fails, and so does a file in which one clock has more than one
-reference register.
+reference register. A LEF abstract (--lef) also passes when it holds the
+same PIN blocks, each the same line for line, and the same lines outside
+them, in another order of the PIN blocks: a layout read back from DEF lists
+its supply pins first.
 """
 
 import argparse
@@ -58,12 +61,33 @@ def compare_sdc(old_text, new_text, name):
                   + "; ".join(moved) + ")")
 
 
+PIN_BLOCK = re.compile(r"^  PIN (\S+)\n.*?^  END \1\n", re.M | re.S)
+
+
+def compare_lef(old_text, new_text, name):
+    old_pins = {match.group(1): match.group(0) for match in PIN_BLOCK.finditer(old_text)}
+    new_pins = {match.group(1): match.group(0) for match in PIN_BLOCK.finditer(new_text)}
+    if not old_pins:
+        return False, f"FAIL {name}: the earlier file holds no PIN block"
+    if sorted(old_pins) != sorted(new_pins):
+        missing = sorted(set(old_pins) - set(new_pins))
+        added = sorted(set(new_pins) - set(old_pins))
+        return False, f"FAIL {name}: pins differ, missing {missing[:3]}, added {added[:3]}"
+    changed = [pin for pin in sorted(old_pins) if old_pins[pin] != new_pins[pin]]
+    if changed:
+        return False, f"FAIL {name}: {len(changed)} pins differ in their shapes (first: {changed[0]})"
+    if PIN_BLOCK.sub("", old_text) != PIN_BLOCK.sub("", new_text):
+        return False, f"FAIL {name}: the lines outside the PIN blocks differ"
+    return True, f"PASS unchanged but for the order of its {len(old_pins)} PIN blocks: {name}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("earlier")
     parser.add_argument("new")
     parser.add_argument("--name", help="name to report (default: the new file)")
     parser.add_argument("--sdc", action="store_true", help="allow another reference register per clock")
+    parser.add_argument("--lef", action="store_true", help="allow another order of the PIN blocks")
     args = parser.parse_args()
     name = args.name or args.new
     try:
@@ -77,11 +101,12 @@ def main():
     if old == new:
         print(f"PASS unchanged: {name}")
         return 0
-    if not args.sdc:
+    if not args.sdc and not args.lef:
         print(f"FAIL changed: {name}")
         return 1
+    compare = compare_sdc if args.sdc else compare_lef
     try:
-        passed, message = compare_sdc(old.decode(), new.decode(), name)
+        passed, message = compare(old.decode(), new.decode(), name)
     except UnicodeDecodeError as error:
         print(f"FAIL {name}: {error}")
         return 1
