@@ -801,9 +801,9 @@ moves aside. Macros, halos, taps, blockages and cells already placed by the
 stage are never used. Every cell that the stage places is ``LOCKED`` and
 every spare but the flops is dont_touch, and so are the cluster nets. The
 legalizer, the repairs, the clock tree and the ECO stage all keep them. The
-repair would otherwise split every cluster's tie-low net. It reports the tie
-cells that it leaves alone for dont_touch, 15 in the slice and 34 at the top,
-one of them a revision tie cell.
+repair would otherwise split every cluster's tie-low net, and it reports
+each tie cell that it leaves alone for dont_touch. The base of the release
+run (run r23):
 
 .. list-table::
    :header-rows: 1
@@ -816,26 +816,26 @@ one of them a revision tie cell.
      - 5,166
    * - clusters for the reach, for the cell target, for the reserve
      - 12, 3, 0
-     - 28, 0, 5
+     - 30, 0, 5
    * - spare gates and tie cells
      - 240
-     - 563
+     - 595
    * - spare flops and their tie cells
      - 8
      - 40
    * - all spares, and their share of the cells at global placement
      - 248, 2.0% of 12,605
-     - 603, 2.3% of 26,235
+     - 635, 2.4% of 26,119
    * - worst distance to a kind at the stage
      - 17.0 um (``aoi22``)
-     - 17.3 um (``aoi22``)
+     - 17.3 um (``xnor2``)
    * - worst distance to a kind in the final layout
      - 16.9 um (``nor2``)
-     - 17.3 um (``aoi22``)
+     - 17.1 um (``xor2``)
 
-At the top, 14 clusters stand in the logic column west of the slices, 9 in
-the channels between the slices, where estimator taps and slice port
-registers sit, and 5 in the east strip among the second bus stage's
+At the top, 16 clusters stand in the logic column west of the slices, 10
+in the channels between the slices, where estimator taps and slice port
+registers sit, and 4 in the east strip among the second bus stage's
 registers. The reach alone needs more than the top's target, so the top
 gets no further clusters. In the slice, 15 clusters spread over the logic
 round the SRAM row.
@@ -865,9 +865,9 @@ stage fails unless every register of the group lies within
      - found (least over the group)
    * - estimator
      - ``u_estimator.count_in``, ``count_out``, ``count_unobserved``, 30
-     - ``r01`` to ``r03``, (38.7, 133.2) um
+     - ``r01`` to ``r03``, (36.7, 133.2) um
      - 38 OR2, 19 NOR2, 4 AND5, 4 AND2, 2 INV
-     - 60, 31, 8, 8, 6
+     - 60, 31, 7, 8, 6
    * - refit
      - ``u_refit.reject_count``, 16
      - ``r04``, ``r05``, (28.7, 129.2) um
@@ -906,13 +906,13 @@ beside the bus reset synchronizer at the north pins.
      - farthest register from a spare flop of its clock, at the stage
    * - ``lc_top``, ``clk_core``
      - 8
-     - 49.5 um
+     - 47.3 um
    * - ``lc_top``, ``clk_bus``
      - 8
-     - 19.3 um
+     - 21.2 um (the bus reset synchronizer at the north pins)
    * - ``lc_top``, ``clk_reg``
      - 4
-     - 6.4 um
+     - 7.4 um
    * - ``lc_slice``, ``clk_core``
      - 4
      - 35.4 um
@@ -941,9 +941,8 @@ kind, the cluster points, the worst distance of each kind, the reserve found
 and the spare flops' reach, and exits 1 when a register lies over 20 um from
 a kind or a group is short. Given a later DEF of the level with ``--def``,
 it also fails when a spare or revision cell moved, changed its cell or is
-missing, or when a kept net gained or lost a pin, such as a buffer. The
-figures above come from builds of both levels through the final stage,
-checked that way on the final DEF.
+missing, or when a kept net gained or lost a pin, such as a buffer.
+``make check-spares`` runs it that way on both final layouts.
 
 GDS and views
 -------------
@@ -1290,6 +1289,15 @@ for setup, and the release's hold margins. The top's clock-tree margin
 stands at 10 ps because the figure follows the margin: with 5 ps in use the
 clock tree read 12.0 ps above sign-off at the 95th percentile, with 15 ps
 it read 3.5 ps (run r20). Every stage of the grade met its margins.
+
+At the spare-cell base (run r23), the third build under the estimate rule,
+placement read +2.5 ps in the slice and +7.4 ps at the top at the 95th
+percentile, against +2.6 and +3.3 ps in the slices and +0.5 and +9.1 ps at
+the tops of release 1.3 and the grade, so the rule gave the same 5 and
+10 ps as at the grade. The base's margins are 10, 10, 5 and 10 ps in the
+slice, as release 1.3's, and 10, 25, 5 and 15 ps at the top for placement,
+clock tree, global route and detailed route, found as rule 5 describes
+(run r22). Every stage of the base met its margins.
 
 Own checks
 ----------

@@ -45,9 +45,12 @@ at all ones (``make eco-count-saturate-handoff VARIANT=sp``, views in
 ``build/sp/eco/count_saturate/handoff``). Both take the same slot: ``make
 grade-compare-handoff VARIANT=sp`` shows the base's LEFs and pin orders
 equal to release 1.3's byte for byte, and ``make
-eco-count-saturate-check-handoff VARIANT=sp`` shows the changed top's LEF,
-pin order and stand-alone constraints and every slice view equal to the
-base's. A chip that takes 1.5 takes the base's views. A chip built with the
+eco-count-saturate-check-handoff VARIANT=sp`` shows the changed top's pin
+order and stand-alone constraints and every slice view equal to the base's,
+and its LEF equal to the base's and release 1.3's but for the order of its
+PIN blocks: the changed top is read back from DEF, which lists the supply
+pins first, so its abstract lists ``VDD`` and ``VSS`` first, with the same
+shapes. A chip that takes 1.5 takes the base's views. A chip built with the
 base's masks takes the change by new masks for M1, V1, M2, V2, M3, V3 and M4
 alone, and its timing must then be redone with the changed top's Liberty
 and parasitics. Cells, fill, taps and every layer from V4 up stay the

@@ -155,10 +155,11 @@ out of reach, before the layout is touched.
 Mapping by cluster
 ------------------
 
-The 80 gates take spares in five of the reserve clusters that the base
-keeps near the count registers and in one ordinary cluster (``c05``). The
-farthest spare lies 8.4 um from its anchor, 3.2 um on average. The table is
-the one that ``scripts/eco_route_map.py`` wrote for the base:
+The 80 gates take spares in the five reserve clusters that the base keeps
+near the count registers and in one ordinary cluster (``c05``). The
+farthest spare lies 8.5 um from its anchor, 3.2 um on average, against the
+plan's reach of 20 um. The table is the one that
+``scripts/eco_route_map.py`` wrote in run r23:
 
 .. list-table::
    :header-rows: 1
@@ -172,17 +173,17 @@ the one that ``scripts/eco_route_map.py`` wrote for the base:
      - 10
      - ``in_hold``, ``in_hold_and0``, ``in_next7``, ``in_pair1``
    * - ``r01``
-     - 2 and2, 2 and5, 1 inv, 2 nor2, 4 or2
-     - 8
-     - ``estimator_load_n``, ``in_next4``, ``in_next5``, ``in_pair2``, ``out_hold``, ``out_hold_and0``, ``out_next2``, ``out_next6``, ``out_pair2``, ``unobserved_hold``, ``unobserved_hold_and0``
+     - 2 and2, 2 and5, 1 inv, 2 nor2, 3 or2
+     - 9
+     - ``estimator_load_n``, ``in_next4``, ``in_next5``, ``in_pair2``, ``out_hold``, ``out_hold_and0``, ``out_next2``, ``out_pair2``, ``unobserved_hold``, ``unobserved_hold_and0``
    * - ``r02``
      - 8 nor2, 9 or2
      - 7
-     - ``in_next3``, ``in_next6``, ``in_next8``, ``in_pair3``, ``in_pair4``, ``out_next4``, ``out_pair0``, ``out_pair1``, ``unobserved_next0``, ``unobserved_next5``, ``unobserved_next6``, ``unobserved_next7``, ``unobserved_next8``, ``unobserved_pair0``, ``unobserved_pair2``, ``unobserved_pair3``, ``unobserved_pair4``
+     - ``in_next3``, ``in_next6``, ``in_next8``, ``in_pair3``, ``in_pair4``, ``out_next4``, ``out_next6``, ``out_pair0``, ``out_pair1``, ``out_pair3``, ``unobserved_next0``, ``unobserved_next5``, ``unobserved_next6``, ``unobserved_next7``, ``unobserved_pair0``, ``unobserved_pair2``, ``unobserved_pair4``
    * - ``r03``
-     - 3 nor2, 15 or2
-     - 6
-     - ``in_next1``, ``in_next2``, ``out_next0``, ``out_next1``, ``out_next3``, ``out_next5``, ``out_next7``, ``out_next8``, ``out_next9``, ``out_pair3``, ``out_pair4``, ``rejects_next2``, ``unobserved_next1``, ``unobserved_next2``, ``unobserved_next3``, ``unobserved_next4``, ``unobserved_next9``, ``unobserved_pair1``
+     - 3 nor2, 16 or2
+     - 5
+     - ``in_next1``, ``in_next2``, ``out_next0``, ``out_next1``, ``out_next3``, ``out_next5``, ``out_next7``, ``out_next8``, ``out_next9``, ``out_pair4``, ``rejects_next2``, ``unobserved_next1``, ``unobserved_next2``, ``unobserved_next3``, ``unobserved_next4``, ``unobserved_next8``, ``unobserved_next9``, ``unobserved_pair1``, ``unobserved_pair3``
    * - ``r04``
      - 1 and2, 1 and4, 1 and5, 1 inv, 6 nor2, 6 or2
      - 4
@@ -197,7 +198,8 @@ Masks that change
 
 Only M1, V1, M2, V2, M3, V3 and M4 change. Every layer from V4 up, the
 cells, the fill and the taps are the base's, so a chip that already has the
-base's masks needs new ones for those seven layers alone.
+base's masks needs new ones for those seven layers alone. Routing lines
+added or taken off in run r23 (a via line counts on its cut layer):
 
 .. list-table::
    :header-rows: 1
@@ -210,100 +212,80 @@ base's masks needs new ones for those seven layers alone.
      - M3
      - V3
      - M4
-   * - routing lines added or taken off
-     - 553
-     - 553
-     - 2,092
-     - 746
-     - 1,572
-     - 256
-     - 389
-
-A via line counts on its cut layer and both metal layers.
+   * - routing lines
+     - 551
+     - 551
+     - 2,435
+     - 924
+     - 2,012
+     - 331
+     - 505
 
 Nets rerouted
 -------------
 
-The patch itself sets which nets change: the 80 gate outputs and the new
-revision net, the 46 old next-value nets (each loses a D pin and gains an
-OR2 input), the 46 QN nets and two load nets that gain inputs, the tie-low
-net of each cluster used, and the old revision net, which loses its load.
-With six clusters that is 182 nets, against the 300 that the sign-off
-configuration allows. The router moved no other net, since every other net
-was held as it was.
+The patch itself sets which nets change: the 80 gate outputs, the 46 old
+next-value nets (each loses a D pin and gains an OR2 input), the 46 QN nets
+and two load nets that gain inputs, the tie-low net of each cluster used,
+the old revision net, which loses its load, and the twin's net, which gains
+it. With six clusters that is 182 nets, against the 300 that the sign-off
+configuration allows. Of the 102 nets of the base, 97 lie on M1 to M4 alone
+and are routed whole; the other 5 reach M5 and above, keep every line there
+and take a branch. The router moved no other net, since every other net was
+held as it was.
 
 .. list-table::
    :header-rows: 1
 
    * - Nets
-     - From the patch
-     - Measured
-   * - new (gate outputs, revision)
-     - 81
-     - 81
-   * - routed whole (next values, tie-low nets, old revision)
-     - 53 with six clusters
-     - 53
-   * - with a branch (QN nets, load nets)
-     - 48
-     - 48
+     - Run r23
+   * - new (gate outputs)
+     - 80
+   * - routed whole, of the base
+     - 97
+   * - with a branch, of the base
+     - 5
    * - all, sign-off's count
      - 182 (at most 300)
-     - 182
-
-Four of the branched nets lost a minimum-area patch on M2 where the branch
-joins them.
 
 Results
 -------
 
-The figures are those of the stage's own timer on the extracted layout, as
-in the flow's final stage. The base's whole-top figures come from its final
-stage report, and its figures for the count registers and the scan input
-from the same timer on the base's extracted layout, run by hand.
+Run r23 (the release of 1.5) made the change on the base of the same run.
+The stage's own timer, on the extracted layout, gave the 122 endpoints
+whose paths run through the changed nets at least 272.3 ps of setup slack
+at SS and 16.5 ps of hold slack at FF, against margins of 15 and 5 ps, so
+no further spare was needed. Sign-off of ``lc_top-eco2`` ended SIGNOFF PASS,
+also with ``--release``:
 
 .. list-table::
    :header-rows: 1
 
-   * - Slack
-     - Base
-     - Release 1.5 ECO
-   * - setup at SS, whole top
-     - 19.7 ps
-     - 19.7 ps
-   * - hold at FF, whole top
-     - 10.2 ps
-     - 10.2 ps
-   * - setup at SS, worst count register D input
-     - 299.9 ps
-     - 265.9 ps
-   * - hold at FF, worst count register D input
-     - 31.7 ps
-     - 47.0 ps
-   * - hold at FF, worst path through the changed nets (``u_reg_file.dwell_frames[6]`` scan input, fed by a count QN net)
-     - 11.6 ps
-     - 14.7 ps
-
-The 122 endpoints whose paths run through the changed nets have at least
-265.9 ps of setup slack and 14.7 ps of hold slack, so no further spare was
-needed. The spliced layout has no routing, antenna or wiring fault, and its
-clock nets and all nets outside the patch are the base's line for line.
-
-Sign-off's equivalence, frozen, structure and gate simulation checks of
-``signoff/lc_top-eco2.toml`` pass on this layout: the final netlist equals
-the synthesized changed RTL, the patched bench passes on it from three
-random starts and from all ones, and ports, pins, outline, placement, base
-layers, the clock tree and M5 to M9 with V4 to V8 are unchanged. Its goals
-count 0 cells removed, moved or resized and 182 nets rerouted, but one cell
-added: sign-off counts only cells with a connection, and
-``revision_twin_0`` had none in the base, so its first connection counts as
-an added cell. The twin is placed and locked in the base like every spare.
+   * - check or figure
+     - result
+   * - frozen: ports, pins, pin order, outline, placement, base layers,
+       clock tree, M5 to M9 and V4 to V8
+     - 0 changes each
+   * - cells added, removed, moved, resized
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 182 (at most 300)
+   * - equivalence with the synthesized changed RTL
+     - 5,166 registers, 702 outputs and 794 macro inputs proved
+   * - setup at SS, hold at FF, whole top
+     - +28.6 and +7.7 ps, as the base
+   * - planted faults
+     - 14 of 14 caught (ten by the bench's ``count_clear`` and ``registers``
+       runs, four by the refit engine's unit bench)
+   * - bench, gate-level runs, coverage, mutants, DRC, LVS
+     - pass
 
 Not run
 -------
 
-The rest of sign-off (the RTL bench, coverage and mutants, timing with
-its derates, electrical limits, DRC and LVS) has not been run on this
-layout. The figures rest on the base
-as first built; a new base needs the stage run again, and this note's
-tables written again from its reports.
+The change's wrap at a clear cannot happen any more, and the wrap of
+release 1.3 and the base stays unrun. The 16-bit reject count's saturation
+is shown in the unit bench only, which sets the count near all ones
+through the engine's own register. The change was routed with the patch's
+nets alone; a change whose nets need tracks that held nets occupy would
+stop at the router, and no such case has been tried.
