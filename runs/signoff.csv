@@ -50,6 +50,23 @@ lc_slice-g1125,setup_slack_ns,0.026519
 lc_slice-g1125,synth_cells,12468
 lc_slice-g1125,timed_endpoints,11627
 lc_slice-g1125,wire_length_um,66914.1
+lc_slice-sp,bench_cycles,36099
+lc_slice-sp,bench_latency_cycles,8
+lc_slice-sp,bench_samples_per_kcycle,1000
+lc_slice-sp,bench_workload_from_ns,23728
+lc_slice-sp,bench_workload_to_ns,33969
+lc_slice-sp,cell_area_um2,2094.99
+lc_slice-sp,core_area_um2,5354.24
+lc_slice-sp,die_area_um2,5640.71
+lc_slice-sp,excepted_endpoints,0
+lc_slice-sp,exceptions,1
+lc_slice-sp,hold_slack_ns,0.007573
+lc_slice-sp,period_ns,0.941176
+lc_slice-sp,power_mw,19.9652
+lc_slice-sp,setup_slack_ns,0.037172
+lc_slice-sp,synth_cells,12161
+lc_slice-sp,timed_endpoints,11639
+lc_slice-sp,wire_length_um,66846.3
 lc_top,bench_cycles,36099
 lc_top,bench_latency_cycles,8
 lc_top,bench_samples_per_kcycle,1000
@@ -104,6 +121,24 @@ lc_top-eco1,setup_slack_ns,0.029987
 lc_top-eco1,synth_cells,20118
 lc_top-eco1,timed_endpoints,28800
 lc_top-eco1,wire_length_um,359093
+lc_top-eco2,bench_cycles,36099
+lc_top-eco2,bench_latency_cycles,8
+lc_top-eco2,bench_samples_per_kcycle,1000
+lc_top-eco2,bench_workload_from_ns,23728
+lc_top-eco2,bench_workload_to_ns,33969
+lc_top-eco2,cell_area_um2,4522.95
+lc_top-eco2,core_area_um2,38967.1
+lc_top-eco2,die_area_um2,40519.8
+lc_top-eco2,excepted_endpoints,352
+lc_top-eco2,exceptions,13
+lc_top-eco2,hold_slack_ns,0.007661
+lc_top-eco2,max_delays_ns,0.9
+lc_top-eco2,period_ns,0.941176
+lc_top-eco2,power_mw,110.56
+lc_top-eco2,setup_slack_ns,0.028576
+lc_top-eco2,synth_cells,20169
+lc_top-eco2,timed_endpoints,28860
+lc_top-eco2,wire_length_um,360523
 lc_top-g1125,bench_cycles,36432
 lc_top-g1125,bench_latency_cycles,8
 lc_top-g1125,bench_samples_per_kcycle,1000
@@ -122,3 +157,21 @@ lc_top-g1125,setup_slack_ns,0.048832
 lc_top-g1125,synth_cells,20237
 lc_top-g1125,timed_endpoints,28800
 lc_top-g1125,wire_length_um,361312
+lc_top-sp,bench_cycles,36099
+lc_top-sp,bench_latency_cycles,8
+lc_top-sp,bench_samples_per_kcycle,1000
+lc_top-sp,bench_workload_from_ns,23728
+lc_top-sp,bench_workload_to_ns,33969
+lc_top-sp,cell_area_um2,4522.95
+lc_top-sp,core_area_um2,38967.1
+lc_top-sp,die_area_um2,40519.8
+lc_top-sp,excepted_endpoints,352
+lc_top-sp,exceptions,13
+lc_top-sp,hold_slack_ns,0.007661
+lc_top-sp,max_delays_ns,0.9
+lc_top-sp,period_ns,0.941176
+lc_top-sp,power_mw,110.558
+lc_top-sp,setup_slack_ns,0.028576
+lc_top-sp,synth_cells,20175
+lc_top-sp,timed_endpoints,28860
+lc_top-sp,wire_length_um,359903
