@@ -1,6 +1,109 @@
 Releases
 ========
 
+1.5
+---
+
+Release 1.5 adds a spare-cell base of release 1.3 at 1.0625 GHz and the
+first metal-only change on it. Release 1.3 and its 1.125 GHz grade are as
+release 1.4 has them. The base (``make VARIANT=sp``) has release 1.3's
+function, proved on its synthesized top against release 1.3's RTL, and
+release 1.3's dies, pin orders, grids, slice array, channels, SRAMs and bus
+stages. It carries 248 spare cells in each slice and 635 at the top in
+clusters of sixteen LVT gates and ties, within 20 um of every register, an
+ECO reserve beside the outcome and reject counts, spare flops at the end of
+every scan chain on each chain's own clock, and its identifier's low half on
+tie cells with a twin of the other value beside each
+(*Layout flow*, spare-cell base). The change ``count_saturate`` stops the
+four counts at all ones and sets ``ID`` to 0x4C430003. It is made on the
+base's routed and filled top from 80 spares and new wiring on M1 to M4
+alone, with no cell added, removed, moved or resized and every layer from
+V4 up unchanged, so a chip with the base's masks takes it by seven new
+masks (M1, V1, M2, V2, M3, V3, M4).
+
+The release run (run r23) on a clean clone of commit 05a599b with an empty
+build folder and home folder ran three chains side by side::
+
+    make signoff PNR_THREADS=4
+    make eco-count-clear PNR_THREADS=4
+    make eco-count-clear-signoff
+    make handoff
+    make check-handoff
+    make eco-count-clear-handoff
+    make eco-count-clear-check-handoff
+    make signoff GRADE=g1125 PNR_THREADS=4
+    make handoff GRADE=g1125
+    make check-handoff GRADE=g1125
+    make grade-compare-handoff GRADE=g1125
+    make signoff VARIANT=sp SIGNOFF_FLAGS=--record PNR_THREADS=4
+    make eco-count-saturate VARIANT=sp
+    make eco-count-saturate-signoff VARIANT=sp SIGNOFF_FLAGS=--record
+    make handoff VARIANT=sp
+    make check-handoff VARIANT=sp
+    make eco-count-saturate-handoff VARIANT=sp
+    make eco-count-saturate-check-handoff VARIANT=sp
+    make grade-compare-handoff VARIANT=sp
+    signoff run signoff/CONFIGURATION.toml -D build=... --release ...
+    signoff run signoff/CONFIGURATION.toml -D build=build/sp ... --only drc --seed N ...
+
+Release 1.3's and the grade's DEFs came out byte for byte as in runs r19
+and r21. ``lc_slice``, ``lc_top``, ``lc_top-eco1``, ``lc_slice-g1125``,
+``lc_top-g1125``, ``lc_slice-sp`` and ``lc_top-eco2`` ended SIGNOFF PASS,
+also with ``--release``. ``lc_top-sp`` ended SIGNOFF OPEN on one gate-level
+run (below). The figures of both grades and of the base are in run r23's
+record; the base's against release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lc_slice, 1.3 / base
+     - lc_top, 1.3 / base / with the change
+   * - setup slack, func, SS
+     - +30.6 / +37.2 ps
+     - +30.0 / +28.6 / +28.6 ps
+   * - hold slack, func, FF
+     - +8.5 / +7.6 ps
+     - +8.5 / +7.7 / +7.7 ps
+   * - cells synthesized / placed
+     - 12,161 / 13,351 and 12,161 / 13,572
+     - 20,118 / 31,330, 20,175 / 32,109 and 20,169 / 32,109
+   * - spare cells (share of the cells at global placement)
+     - 248 (2.0%)
+     - 635 (2.4%) and 16 revision twins; 80 used by the change
+   * - power on the workload, TT
+     - 19.9 / 20.0 mW
+     - 111.2 / 110.6 / 110.6 mW, slices included
+   * - drop, VDD / VSS
+     - 0.143 / 0.151% and 0.164 / 0.161%
+     - 1.256 / 1.153% and 1.258 / 1.151%
+   * - setup margins, placement / clock tree / global route / detailed route
+     - 10 / 10 / 5 / 10 ps at both
+     - 5 / 5 / 5 / 20 and 10 / 25 / 5 / 15 ps
+
+The base's hand-off (``build/sp/handoff``) and the changed top's
+(``build/sp/eco/count_saturate/handoff``) pass ``make check-handoff``. The
+base's LEFs and pin orders equal release 1.3's byte for byte. The changed
+top's pin order and stand-alone constraints and every slice view equal the
+base's, and its LEF holds the base's PIN blocks and lines with ``VDD`` and
+``VSS`` listed first (run r23).
+
+Open or estimated
+~~~~~~~~~~~~~~~~~
+
+- ``lc_top-sp``: the locked testbench's ``stale_memory`` run fails on the
+  base's synthesized top from one random start, because at power-up the
+  target memory can take one random word before the synchronized reset
+  reaches the register file. Release 1.3's netlists do the same from that
+  start. The specification promises the target words across a core reset
+  only, so the design is unchanged and the item stays in
+  ``signoff/pending`` (*Design review*, row S6).
+- The reject count's saturation is shown in the refit engine's unit bench
+  only. The wrap of a count in the cycle of a clear stays unrun for release
+  1.3 and the base, and the changed top cannot wrap.
+- Release 1.3, the grade and the base read the same ``ID``.
+- Everything listed as open for 1.3 and 1.4 stays open.
+
 1.4
 ---
 

@@ -18,57 +18,72 @@ pictures of both levels after routing.
 
 ## Status
 
-Release 1.4: release 1.3 at 1.0625 GHz and its 1.125 GHz speed grade
-(`g1125`), built beside each other from one RTL for the same slot of the
-chip floorplan. Release 1.3 is the slice of release 1.2 with the changed
-top of the count_clear ECO (`eco/count_clear`): a host write clears the
-estimator's and the refit engine's counts, and `ID` reads 0x4C430002
-(`doc/interface.rst`, count registers). The grade is release 1.3's RTL and
-bench with `clk_core` at 888.888 ps, closed by the layout alone, with
-release 1.3's dies, pins, grids and port budgets (`doc/flow.rst`, speed
-grades). All five configurations are **signed off**: the release run (run
-r21) on a clean clone of commit ec33f85 with an empty build folder and an
-empty home folder rebuilt release 1.3's base and changed top byte for byte
-as run r19 built them, built the grade, and ended SIGNOFF PASS for
-`lc_slice`, `lc_top` (release 1.2's top), `lc_top-eco1` (release 1.3's
-top), `lc_slice-g1125` and `lc_top-g1125` with the locked limits, also with
-`--release`, and passed every own check and the hand-off checks of both
-grades; the grade's LEFs and pin orders equal release 1.3's. `signoff/pending`
-is empty. `rtl/` and `constraints/` hold release 1.2's RTL and release 1.3's
-constraint values; release 1.3's RTL is `rtl/` with
-`eco/count_clear/rtl.patch`, and the grade takes the same. Figures that rest
-on the SRAMs' typical-only views are estimates. The figures below are run
-r21's, release 1.3's first and the grade's second.
+Release 1.5: release 1.3 and its 1.125 GHz grade (`g1125`) as release 1.4
+has them, and a spare-cell base of release 1.3 at 1.0625 GHz (`make
+VARIANT=sp`) with the first metal-only change on it, `count_saturate`
+(`eco/count_saturate`), which stops the estimator's three outcome counts
+and the refit engine's reject count at all ones and sets `ID` to
+0x4C430003 (`doc/interface.rst`, count registers). The base has release
+1.3's function, dies, pins and grids, 635 spare cells at the top and 248 in
+each slice, and its revision bits on tie cells; the change takes 80 of its
+spares and new wiring on M1 to M4 alone, with every cell and every layer
+from V4 up as the base has it. The release run (run r23) on a clean clone
+of commit 05a599b with an empty build folder and an empty home folder
+rebuilt release 1.3 and the grade byte for byte as runs r19 and r21 built
+them, and ended SIGNOFF PASS for `lc_slice`, `lc_top`, `lc_top-eco1`,
+`lc_slice-g1125`, `lc_top-g1125`, `lc_slice-sp` and `lc_top-eco2`, also with
+`--release`. **`lc_top-sp` ends SIGNOFF OPEN**: one gate-level run of the
+locked testbench, `stale_memory` from one random start, fails on the base's
+synthesized top, because at power-up the target memory can take one random
+word before the synchronized reset reaches the register file; release
+1.3's netlists do the same from that start (Design review, row S6;
+`signoff/pending`). Every own check passed at both levels of the base and
+on the changed top, and the hand-offs of the base and of the changed top
+passed their checks. The base's LEFs and pin orders equal release 1.3's byte
+for byte; the changed top's LEF holds the same PIN blocks and lines with
+`VDD` and `VSS` listed first, since the changed top is read back from DEF,
+and its check passed by content after run r23 (`handoff_same.py --lef`).
+`rtl/` holds release 1.2's RTL; release 1.3's is `rtl/` with
+`eco/count_clear/rtl.patch`, the base's adds `variants/sp/rtl.patch`, and
+the change adds `eco/count_saturate/rtl.patch`. Figures that rest on the
+SRAMs' typical-only views are estimates. The figures below are run r23's,
+release 1.3's first, then the base's, then the changed top's where it
+differs; the grade's are in run r23's record.
 
-| target | limit | lc_slice, 1.3 / g1125 | lc_top, 1.3 / g1125 | run |
+| target | limit | lc_slice, 1.3 / base | lc_top, 1.3 / base / change | run |
 |---|---|---|---|---|
-| core clock, setup at SS, func | 941.176 ps at 1.3, 888.888 ps at g1125, slack >= 0 | +30.6 / +26.5 ps | +30.0 / +48.8 ps | r21, sign-off, extracted, 5% derates |
-| hold at FF, func | slack >= 0 with 8 ps uncertainty | +8.5 / +8.7 ps | +8.5 / +9.0 ps | r21, sign-off |
-| scan shift at 100 MHz, setup at SS | slack >= 0 | +4,405 / +4,422 ps | +643 / +623 ps | r21, sign-off |
-| flat timing across both levels | slack >= 0 | | setup +30.0 / +26.5 ps (SS), hold +8.5 / +8.7 ps (FF) | r21, own check |
-| longest `set_max_delay` | 0.9 ns at 1.3, 0.85 ns at g1125 | | 0.9 / 0.85 ns | r21, sign-off sdc |
-| throughput | 1000 samples per 1000 cycles | 1000 | 1000 | r21, testbench workload |
-| latency, link sum to impaired sample | at most 8 cycles | 8 | 8 | r21, testbench workload |
-| cells, synthesized | planned 12,200 and 20,200 | 12,161 / 12,468 | 20,118 / 20,237 of its own | r21, sign-off size |
-| cells, placed | about 117,000 in all (first estimate) | 13,351 / 13,748 | 31,330 / 31,605 of its own; 84,734 / 86,597 in all | r21 |
-| cell area, placed | | 2,062.4 / 2,106.9 um2 | 4,544.1 / 4,551.2 um2 of its own | r21, sign-off |
-| SRAMs | 14 | 3 (256x32) | 2 (256x128); 14 in all | r21 |
-| die area | 5,641 and 40,520 um2 | 5,640.7 um2 (67.392 x 83.700 um) at both | 40,519.8 um2 (203.904 x 198.720 um) at both | r21, sign-off goals |
-| floorplan | near-square, 2x2, 54% at start, channels at most 12 um | 53.7% / 54.2% at the floorplan | aspect 1.026; channels 11.66 and 11.34 um | r21, floorplan check |
-| routing layers | M1-M5; M1-M7 with M8-M9 for power | M2-M5 | M2-M7, supply to M9 | r21, sign-off |
-| static IR drop (estimate) | 2% per rail, shared 0.3% and 1.7% | VDD 0.143 / 0.165%, VSS 0.151 / 0.191% | VDD 1.256 / 1.312%, VSS 1.153 / 1.201% | r21, sign-off |
-| SLVT share of placed and final cells | at most 28% | placed 10.3 / 10.3%, final 9.3 / 12.2% | placed 6.5 / 6.3%, final 4.7 / 4.5% | r21, own check |
-| DRC and LVS | no error beyond a stock block's | pass | pass | r21, sign-off (DRC on sampled windows, see below) |
-| global route against signed-off slack | mean 15 ps, 95th percentile 35 ps | 1.9 and 4.1 / 1.8 and 3.9 ps | 3.1 and 8.6 ps (1.2's top) / 7.6 and 12.3 ps | r21, own check, 1,000 worst clk_core endpoints |
-| stage margins | set from the run's own correlation, and met | derived and met at both | derived and met at both (1.2's top for 1.3) | r21, `make margins-derived stage-margins` |
-| power on the workload at TT (estimate) | | 19.9 / 20.8 mW | 111.2 / 115.5 mW, slices included | r21, sign-off |
-| functional ECO on the routed top (1.3) | frozen ports, pins, pin order, outline, clock tree, placement; cells and nets within the change note's bounds | | 250 added (at most 300), 151 removed (175), 0 moved (0), 593 nets rerouted (700) | r21, sign-off of `lc_top-eco1` |
-| line and branch coverage | at least 90% | 99.1% and 98.5% | 99.6% and 99.2% | r21, sign-off |
-| mutants caught, all and control | 85% and 70% | 100% and 95% at both (93.3% and 85% at `--release`, top bench only) | 100% and 100% / 100% and 95%; 14 of 14 planted mutants of the change | r21, sign-off |
-| hand-off of the grade | LEFs and pin orders equal release 1.3's | equal | equal | r21, `make grade-compare-handoff GRADE=g1125` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at both | SIGNOFF PASS (`lc_top-eco1`, `lc_top-g1125`; 1.2's `lc_top` too) | r21, also with `--release` |
+| core clock, setup at SS, func | 941.176 ps, slack >= 0 | +30.6 / +37.2 ps | +30.0 / +28.6 / +28.6 ps | r23, sign-off, extracted, 5% derates |
+| hold at FF, func | slack >= 0 with 8 ps uncertainty | +8.5 / +7.6 ps | +8.5 / +7.7 / +7.7 ps | r23, sign-off |
+| scan shift at 100 MHz, setup at SS | slack >= 0 | +4,405 / +4,416 ps | +643 / +666 / +666 ps | r23, sign-off |
+| flat timing across both levels | slack >= 0 | | setup +30.0 / +28.6 ps (SS), hold +8.5 / +7.6 ps (FF) | r23, own check |
+| throughput and latency | 1000 samples per 1000 cycles, at most 8 cycles | 1000, 8 | 1000, 8 | r23, testbench workload |
+| cells, synthesized | planned 12,200 and 20,200 | 12,161 / 12,161 | 20,118 / 20,175 / 20,169 of its own | r23, sign-off size |
+| cells, placed | about 117,000 in all (first estimate) | 13,351 / 13,572 | 31,330 / 32,109 / 32,109 of its own | r23 |
+| spare cells | about 2% of the placed cells, every kind within 20 um of every register | 248, worst 16.9 um | 635 and 16 revision twins, worst 17.1 um; 80 used by the change | r23, `make check-spares` |
+| cell area, placed | | 2,062.4 / 2,095.0 um2 | 4,544.1 / 4,522.9 um2 of its own | r23, sign-off |
+| die area | 5,641 and 40,520 um2 | 5,640.7 um2 at both | 40,519.8 um2 at all | r23, sign-off goals |
+| static IR drop (estimate) | 2% per rail, shared 0.3% and 1.7% | VDD 0.143 / 0.164%, VSS 0.151 / 0.161% | VDD 1.256 / 1.258%, VSS 1.153 / 1.151% | r23, sign-off |
+| SLVT share of final cells | at most 28% | 9.3 / 9.5% | 4.7 / 2.0% | r23, own check |
+| global route against signed-off slack | mean 15 ps, 95th percentile 35 ps | 1.9 and 4.1 / 2.3 and 4.3 ps | 3.1 and 8.6 (1.2's top) / 9.3 and 14.1 ps | r23, own check |
+| stage margins | set from the run's own correlation, and met | derived and met | derived and met; the base's clock tree at 25 ps (run r22) | r23, `make margins-derived stage-margins` |
+| power on the workload at TT (estimate) | | 19.9 / 20.0 mW | 111.2 / 110.6 / 110.6 mW, slices included | r23, sign-off |
+| metal-only change on the base (1.5) | no cell added, removed, moved or resized; M5 to M9 and V4 to V8 frozen | | 0, 0, 0, 0; 182 nets rerouted (at most 300); every frozen item unchanged | r23, sign-off of `lc_top-eco2` |
+| line and branch coverage | at least 90% | 99.1% and 98.5% | 99.6% and 99.2% | r23, sign-off |
+| mutants caught, all and control | 85% and 70% | 100% and 95% | 100% and 95%; 14 of 14 planted mutants of `count_saturate` | r23, sign-off |
+| hand-off | LEFs and pin orders equal release 1.3's | equal | base equal; changed top equal but for the order of its PIN blocks | r23, `make grade-compare-handoff VARIANT=sp`, `make eco-count-saturate-check-handoff VARIANT=sp` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at both | 1.3 and the change SIGNOFF PASS; the base's top SIGNOFF OPEN (one gate-level run) | r23, also with `--release` |
 
-Closed: the 1.125 GHz grade signed off at both levels with release 1.3's
+The layout picture of the changed top, with its spare clusters, the spares
+that the change used and its new wiring, is
+`doc/images/lc_top_eco_count_saturate.png` (run r23).
+
+Closed: the spare-cell base signed off at both levels but for one
+gate-level run at the top, its spare plan met at both levels and its
+synthesized top proved equal to release 1.3's RTL, and the metal-only change
+`count_saturate` signed off on it with every cell and every layer from V4 up
+frozen, both hand-offs checked and shown equal to release 1.3's in LEFs
+(the changed top's by content) and pin orders (runs r22 and r23); release 1.3 and the grade rebuilt byte for
+byte and signed off again (run r23); the 1.125 GHz grade signed off at both levels with release 1.3's
 RTL, dies, pins and grids, its own port split and stage margins, and its
 hand-off shown equal to release 1.3's in both LEFs and pin orders (runs
 r20 and r21); release 1.3 rebuilt byte for byte and signed off again, with
@@ -88,6 +103,34 @@ r11, from 2.84% to 1.26%); coverage and mutants in CI, for the changed top
 too.
 
 Open and known weaknesses:
+
+- `lc_top-sp` is open on one gate-level run: from sign-off's first random
+  start the base's synthesized top has `commit` at 1 and `command_pair` at
+  104 when the first clock edge comes, before the two-edge synchronized
+  reset reaches them, so the target memory takes one random word at a pair
+  that the locked `stale_memory` run later refits (run r22). Release 1.3's
+  netlists do the same given that start and pass only by their starts. The
+  specification keeps target words across a core reset only, and a gate
+  from the asynchronous reset would break the reset crossing's structure,
+  so the design is not changed (Design review, row S6).
+- The reject count's saturation, its clear at all ones and its faults are
+  shown only in the refit engine's unit bench, which sets the count near all
+  ones through the engine's register (65,535 rejects are past the bench's
+  budget). The `count_clear` run now takes 340 us of the bench's 400 us
+  watchdog.
+- The change `count_saturate` is the only metal-only change made; the
+  route-alone method has not met a change whose nets need tracks that held
+  nets occupy. Spare flops are at every chain's end, but the farthest
+  `clk_core` register lies 47.3 um from one at the top and 35.4 um in the
+  slice; no change has used a spare flop.
+- At the base's top, 835 to 848 of the 1,000 worst endpoints by signed-off
+  slack are scan-enable pins, so the clock tree's margin follows how the
+  later stages rebuild that tree: 5 ps in use asked 40, 20 asked 25, 30 and
+  40 asked 5, and 25 confirmed itself (run r22). Placement's estimate rule
+  read +7.4 ps at the base's top against +0.5 and +9.1 ps at release 1.3's
+  and the grade's; it gives 10 ps at the base and at the grade.
+- Release 1.3, the grade and the base read the same `ID`, so the chip's
+  records must say which views a block was built from.
 
 - The functional ECO is shown on one change. Its cone comparison is
   exhaustive only for roots of at most 32 leaves and rests on 524,288
@@ -124,8 +167,6 @@ Open and known weaknesses:
   With 15 ps at placement and the clock tree, the detailed route left one
   V6 cut spacing on a single long net that two more routes of that net did
   not clear; the rule's 10 ps at placement routed clean.
-- Both grades run the same RTL, so `ID` cannot tell them apart; the chip's
-  records must say which grade a block is.
 - Where the router's congestion report lists a gcell over the capacity that
   it gives, which is the capacity after the layer adjustments, the flow goes
   on only if the router's trial route of a copy finds that the design routes
@@ -210,10 +251,12 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the model tests, the unit benches of the generator and the refit
-core, the sign-off command's lock, design, bench, coverage and mutant checks
-at both levels and on the changed top of the count_clear ECO, the lock and
-design checks of the 1.125 GHz grade's configurations, the scan shift
+It runs the model tests, the unit benches of the generator, the refit core
+and the refit engine's saturating reject count, the sign-off command's lock, design, bench, coverage and mutant checks
+at both levels and on the changed top of each ECO, the lock and design
+checks of the 1.125 GHz grade's and the spare-cell base's configurations,
+the reach test of the metal-only change and the bad cases of its picture,
+the bad cases of the spare report, the scan shift
 and four-state reset checks and their bad cases, the bad cases of the
 timing, layer RC and hand-off checks and of the comparison between two
 releases' hand-offs, both levels through
@@ -284,4 +327,30 @@ hand-off, and compare that with release 1.3's in `build/eco/count_clear/handoff`
 Without `GRADE`, make builds release 1.3's grade from `rtl/` as before.
 `doc/flow.rst` (speed grades) lists what a grade sets, and run r20 how the
 grade was closed. The grade's layouts are not drawn in `doc/images/`.
+
+### Release 1.5: the spare-cell base and the change count_saturate
+
+    make signoff VARIANT=sp
+    make eco-count-saturate VARIANT=sp
+    make eco-count-saturate-signoff VARIANT=sp
+    make handoff VARIANT=sp
+    make check-handoff VARIANT=sp
+    make grade-compare-handoff VARIANT=sp
+    make eco-count-saturate-handoff VARIANT=sp
+    make eco-count-saturate-check-handoff VARIANT=sp
+
+build the base in `build/sp` from release 1.3's RTL and bench with the
+patches of `variants/sp`, with spare cells placed after global placement,
+and sign it off as `lc_slice-sp` and `lc_top-sp` with every own check of
+`make signoff`, `make check-layer-rc`, the proof of the base's top against
+release 1.3's RTL (`make equiv-release-1-3`) and the spare plan
+(`make check-spares`). `make eco-count-saturate` then makes the change in
+metal on the base's routed top (`build/sp/eco/count_saturate`,
+`eco/count_saturate/README.rst` gives the steps and the change note), and
+its sign-off runs as `lc_top-eco2` with the changed top's flat timing,
+clock arrivals and SLVT share. The hand-offs of the base and of the changed
+top are built and compared with release 1.3's and the base's.
+`make eco-count-saturate-image VARIANT=sp` draws the changed top
+(`doc/images/lc_top_eco_count_saturate.png`) and `make grade-image
+VARIANT=sp` the base's routed top (`doc/images/lc_top_sp_routed.png`).
 
