@@ -181,8 +181,9 @@ Open and known weaknesses:
   GDS outside it (run r18). `make signoff` refuses such a `BUILD`.
 - DRC runs on a sample of 10 um windows at each level (36 of the slice's 63,
   84 of the top's 420); four further draws with `--seed` at each level are
-  listed in run r18, four on release 1.3's top in run r19, and four at each
-  level of the grade in run r21. Sign-off's
+  listed in run r18, four on release 1.3's top in run r19, four at each
+  level of the grade in run r21, and four at each level of the spare-cell
+  base and on the changed top in run r23. Sign-off's
   reports do not name the windows a draw took, so how many windows all
   draws took together is not known. Windows that no draw took are not
   checked.
