@@ -67,6 +67,7 @@ differs; the grade's are in run r23's record.
 | global route against signed-off slack | mean 15 ps, 95th percentile 35 ps | 1.9 and 4.1 / 2.3 and 4.3 ps | 3.1 and 8.6 (1.2's top) / 9.3 and 14.1 ps | r23, own check |
 | stage margins | set from the run's own correlation, and met | derived and met | derived and met; the base's clock tree at 25 ps (run r22) | r23, `make margins-derived stage-margins` |
 | power on the workload at TT (estimate) | | 19.9 / 20.0 mW | 111.2 / 110.6 / 110.6 mW, slices included | r23, sign-off |
+| DRC and LVS | no error beyond a stock block's | pass | pass | r23, sign-off (DRC on sampled windows, see below) |
 | metal-only change on the base (1.5) | no cell added, removed, moved or resized; M5 to M9 and V4 to V8 frozen | | 0, 0, 0, 0; 182 nets rerouted (at most 300); every frozen item unchanged | r23, sign-off of `lc_top-eco2` |
 | line and branch coverage | at least 90% | 99.1% and 98.5% | 99.6% and 99.2% | r23, sign-off |
 | mutants caught, all and control | 85% and 70% | 100% and 95% | 100% and 95%; 14 of 14 planted mutants of `count_saturate` | r23, sign-off |
