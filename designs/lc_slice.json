@@ -64,7 +64,7 @@
    "+test=workload",
    "+test=registers",
    "+test=reset_core",
-   "+test=stale_memory +fill_256x32=0f0f0f0f +fill_256x128=10000c00f4001800ec00f400e800f000",
+   "+test=stale_memory +fill_256x32=0f0f0f0f +fill_256x128=10000c00f4001800ec00f400e800f000 +fill_edge=5",
    "+test=reset_reg",
    "+test=reset_bus",
    "+test=refit",

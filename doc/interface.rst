@@ -557,8 +557,9 @@ generators' pipelines are flushed at power-up.
        ports, generators (reloaded), estimator, refit engine, request and
        loaded maps, configuration registers to their reset values, staging
        buffer
-     - factor and target memory contents, the register port and its
-       handshake
+     - factor and target memory contents, which no write changes from the
+       5th ``clk_core`` edge after ``rst_core_n`` falls until the reset
+       ends (`Memory contents`_); the register port and its handshake
      - a link sum captured at the 7th ``clk_core`` edge after
        ``rst_core_n`` rises is processed, one captured at the 6th is dropped;
        a register access that reaches the core from the 5th edge on is served
@@ -582,3 +583,28 @@ taken effect and is reported without error. After a core reset no profile is
 valid and nothing is loaded, so every sample passes unchanged until the host
 commits targets or issues ``REFIT_CMD`` for pairs whose targets the target
 memory still holds.
+
+Memory contents
+~~~~~~~~~~~~~~~
+
+The factor and target memories are never cleared. After power-up they hold
+undefined data, and a core reset keeps whatever they hold. A core reset takes
+hold at the 5th ``clk_core`` edge after ``rst_core_n`` falls: from that edge
+until the reset ends, every register of the core and of the slices holds its
+reset value and no factor or target word is written. Up to that edge a few
+writes can still happen:
+
+* At power-up, before the synchronizer asserts the reset, the register
+  file's commit strobe and pair register and each slice's write port start
+  from random values, so the first edges can write a random word into a
+  target pair or a factor row.
+* A commit that the core acknowledged just before the reset is completed
+  and answered without ``reg_err``. Its target is written by the 3rd edge.
+* A factor row that a slice already holds is written in the first cycle of
+  the slice's reset, by the 5th edge. The profile stays invalid.
+
+Every word written up to the 5th edge, and every word not written, is kept
+across the reset. After power-up the host must commit a pair's target
+before it issues ``REFIT_CMD`` for that pair. After a later core reset it
+may issue ``REFIT_CMD`` for any pair committed before the reset, which then
+refits the kept target.

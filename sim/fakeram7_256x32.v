@@ -23,14 +23,23 @@ module fakeram7_256x32 (
 
   // A run that passes +fill_256x32=HEX starts with that word at every address.
   // The initial block runs after the simulator's own random or all-ones fill,
-  // so the word is still there at the first reset.
+  // so the word is still there at the first reset. With +fill_edge=N as well,
+  // the words are loaded at the falling edge after the N-th rising edge of
+  // clk instead, so that the writes a reset still allows come before them.
   reg [31:0] fill;
   integer word;
+  integer fill_edge;
 
   initial begin
-    if ($value$plusargs("fill_256x32=%h", fill))
+    if ($value$plusargs("fill_256x32=%h", fill)) begin
+      if ($value$plusargs("fill_edge=%d", fill_edge)) begin
+        repeat (fill_edge)
+          @(posedge clk);
+        @(negedge clk);
+      end
       for (word = 0; word < 256; word = word + 1)
         memory[word] = fill;
+    end
   end
 
   always @(posedge clk) begin

@@ -10,14 +10,22 @@ module fakeram_256x128 (
 
     reg [127:0] memory [0:255];
 
-    // Power-up contents from +fill_256x128=HEX, as in the 256x32 model
+    // Power-up contents from +fill_256x128=HEX, loaded as in the 256x32 model
+    // (+fill_edge=N delays them to the falling edge after the N-th rising edge)
     reg [127:0] fill;
     integer word;
+    integer fill_edge;
 
     initial begin
-        if ($value$plusargs("fill_256x128=%h", fill))
+        if ($value$plusargs("fill_256x128=%h", fill)) begin
+            if ($value$plusargs("fill_edge=%d", fill_edge)) begin
+                repeat (fill_edge)
+                    @(posedge clk);
+                @(negedge clk);
+            end
             for (word = 0; word < 256; word = word + 1)
                 memory[word] = fill;
+        end
     end
 
     // A write stores the word whole, unlike the kit's model, which ORs it into

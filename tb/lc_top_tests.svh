@@ -1530,17 +1530,25 @@
       require_checks(500, 1000, 2000);
     endtask
 
-    // Stale SRAM contents at power-up
+    // Stale SRAM contents after power-up
 
-    // Every factor and target SRAM starts with the run's +fill_256x32 and
-    // +fill_256x128 words, which the SRAM models load before the first reset.
+    // Every factor and target SRAM takes the run's +fill_256x32 and
+    // +fill_256x128 words at every address once the power-up reset holds every
+    // level: the models load them at the falling edge after the +fill_edge-th
+    // clk_core edge, with rst_core_n still low. Writes made before that edge
+    // (a random power-up state, a commit acknowledged before the reset, a held
+    // factor row) are overwritten, and none may follow until the first commit.
     // We check that nothing reads as loaded and every sample passes unchanged
-    // until the first commit, that the stale rows would have changed the
-    // samples of tags that are still not loaded, and that a refit from a stale
-    // target gives that target's factor.
+    // until then, that the stale rows would have changed the samples of tags
+    // that are still not loaded, and that every pair never committed still
+    // holds the stale target: pair 40 of each slice is refitted alone and its
+    // factor read back, then every other such pair is refitted and its samples
+    // must go through the same factor.
     task test_stale_memory();
       logic [31:0] factor_fill;
       logic [127:0] target_fill;
+      int fill_edge;
+      int held_edge;
       int stale;
       int target [16];
       int passed_before;
@@ -1552,11 +1560,39 @@
       int stale_target [16];
       bit rejected;
       sample_t sample;
+      logic [31:0] stale_factor [12];
+      logic [31:0] last;
+      logic [31:0] rejects;
+      logic [31:0] word;
+      bit committed [256];
+      int refit_version [256];
+      int refits_before;
+      int batch;
+      int deadline;
+      int pair;
+      int tags [8];
+      int count;
+      int check_from;
+      int row_checks [4][64][4];
+      int missed;
       if (!$value$plusargs("fill_256x32=%h", factor_fill) || !$value$plusargs("fill_256x128=%h", target_fill)) begin
         fail("the run gives no +fill_256x32 or +fill_256x128 contents");
         return;
       end
       $display("stale contents: factor word 0x%08h, target word 0x%032h", factor_fill, target_fill);
+
+      // The interface's reset table: every level holds its reset from the 5th
+      // clk_core edge after rst_core_n falls.
+      held_edge = 5;
+      if (!$value$plusargs("fill_edge=%d", fill_edge)) begin
+        fail("the run gives no +fill_edge, so the SRAM models load their words at time 0");
+        return;
+      end
+      if (fill_edge < held_edge || fill_edge >= core_rise_cycle - core_fall_cycle)
+        fail($sformatf("the SRAM models load their words after clk_core edge %0d of the power-up reset, outside edges %0d to %0d",
+                       fill_edge, held_edge, core_rise_cycle - core_fall_cycle - 1));
+      $display("stale contents loaded after clk_core edge %0d of the power-up reset, which rst_core_n holds for %0d edges",
+               fill_edge, core_rise_cycle - core_fall_cycle);
 
       // Each 96-bit row is three equal words, whatever the bank order.
       stale = new_version();
@@ -1604,6 +1640,10 @@
         expect_accepted(64 * s + 2, target, $sformatf("first profile of slice %0d after power-up", s));
       end
       identity_everywhere();
+      for (int s = 0; s < slice_count; s++) begin
+        committed[64 * s + 1] = 1'b1;
+        committed[64 * s + 2] = 1'b1;
+      end
       for (int w = 0; w < map_word_count; w++)
         reg_expect(A_LOADED + w[11:0], w % 2 == 0 ? 32'h6 : 32'h0);
       wait_writes_closed();
@@ -1648,7 +1688,100 @@
         check_factor(stale_target, rejected, $sformatf("stale target of pair %0d", 64 * s + 40));
         if (rejected)
           fail($sformatf("the stale target of pair %0d was rejected", 64 * s + 40));
+        if (s == 0)
+          stale_factor = factor_words;
+        else if (factor_words != stale_factor)
+          fail($sformatf("the stale target of pair %0d gave another factor than pair 40", 64 * s + 40));
+        committed[64 * s + 40] = 1'b1;
       end
+
+      // Every other pair that was never committed, requested back to back
+      refits_before = refits_seen;
+      batch = 0;
+      for (int p = 0; p < 256; p++) begin
+        refit_version[p] = -1;
+        if (!committed[p]) begin
+          refit_command(p);
+          refit_version[p] = pending_version[p / 64][p % 64];
+          batch = batch + 1;
+        end
+      end
+      deadline = core_cycle + 200000;
+      do begin
+        reg_read(A_REFIT_LAST, last);
+      end while (int'(last[31:16]) - refits_before < batch && core_cycle < deadline);
+      wait_refits_idle();
+      $display("stale targets refitted back to back: %0d of %0d requested pairs", refits_seen - refits_before, batch);
+      if (refits_seen - refits_before != batch)
+        fail($sformatf("%0d refits finished for %0d requested pairs", refits_seen - refits_before, batch));
+      reg_read(A_REFIT_REJECTS, rejects);
+      if (int'(rejects[15:0]) != rejects_seen)
+        fail($sformatf("%0d stale targets were rejected, the last of them pair %0d",
+                       int'(rejects[15:0]) - rejects_seen, rejects[23:16]));
+      for (int w = 0; w < map_word_count; w++)
+        reg_expect(A_LOADED + w[11:0], 32'hFFFF_FFFF);
+      for (int w = 0; w < factor_word_count; w++) begin
+        reg_read(A_FACTOR + w[11:0], word);
+        if (word !== stale_factor[w])
+          fail($sformatf("FACTOR%0d reads 0x%08h after the stale refits, pair 40 gave 0x%08h", w, word, stale_factor[w]));
+      end
+      for (int p = 0; p < 256; p++) begin
+        if (refit_version[p] >= 0) begin
+          for (int r = 0; r < row_count; r++)
+            version_rows[refit_version[p]][r] = {stale_factor[3 * r + 2], stale_factor[3 * r + 1], stale_factor[3 * r]};
+          version_known[refit_version[p]] = 1'b1;
+          confirm_write(p / 64, p % 64);
+        end
+      end
+      wait_writes_closed();
+
+      // Samples of every stale pair, seven tags at a time beside the identity
+      check_from = core_cycle;
+      for (int first = 0; first < profile_count; first = first + 7) begin
+        for (int s = 0; s < slice_count; s++) begin
+          count = 0;
+          for (int t = first; t < first + 7 && t < profile_count; t++) begin
+            if (refit_version[64 * s + t] >= 0) begin
+              tags[count] = t;
+              count = count + 1;
+            end
+          end
+          if (count > 0)
+            checkable_pattern(s, 1, tags, count, 1'b1, 1'b0);
+          else
+            traffic_off(s);
+        end
+        wait_core(4 * 63);
+      end
+      for (int s = 0; s < slice_count; s++)
+        traffic_off(s);
+      wait_core(20);
+      foreach (records[k])
+        learn_from(records[k]);
+      foreach (records[k]) begin
+        sample = records[k];
+        pair = 64 * sample.slice + sample.tag;
+        if (sample.cycle >= check_from && refit_version[pair] >= 0 && sample.old_version == refit_version[pair]
+            && sample.new_version < 0 && sample.frame >= 0
+            && predict(sample.slice, refit_version[pair], sample.ant, sample.frame, sample.xi, sample.xq, yi, yq, rails)
+            && yi == sample.yi && yq == sample.yq)
+          row_checks[sample.slice][sample.tag][sample.ant] = row_checks[sample.slice][sample.tag][sample.ant] + 1;
+      end
+      settle();
+      missed = 0;
+      for (int p = 0; p < 256; p++) begin
+        for (int a = 0; a < row_count; a++) begin
+          if (refit_version[p] >= 0 && row_checks[p / 64][p % 64][a] == 0) begin
+            missed = missed + 1;
+            if (missed <= 8)
+              fail($sformatf("no sample of pair %0d, antenna %0d, was checked through the stale target's factor", p, a));
+          end
+        end
+      end
+      $display("stale factor checked on %0d pairs, %0d rows without a checked sample", batch, missed);
+      if (missed > 8)
+        fail($sformatf("%0d rows of stale pairs had no checked sample", missed));
+
       wait_writes_closed();
       for (int s = 0; s < slice_count; s++)
         checkable_pattern(s, 1, '{40, 63, 0, 0, 0, 0, 0, 0}, 2, 1'b1, 1'b0);
