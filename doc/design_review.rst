@@ -8,8 +8,9 @@ each phase of an access, the floorplan's outline and the port budgets. Each
 row below is a case that broke the plan, with the fix now in the
 specification and the test or run that shows it. Rows R13 to R17 come from
 a second reading of the plan, rows G1 to G5 from a reading of the plan
-of the 1.125 GHz grade of release 1.4, and rows S1 to S6 from the plan of
-release 1.5's spare-cell base and its metal-only change.
+of the 1.125 GHz grade of release 1.4, rows S1 to S6 from the plan of
+release 1.5's spare-cell base and its metal-only change, and row T2 from
+the plan of release 1.5.1, which corrected the bench run ``stale_memory``.
 
 The testbench runs named below run in CI (``make test``, through sign-off's
 ``bench`` check on the RTL) and again in the closing run (run r21, at both
@@ -85,25 +86,25 @@ random contents or ones before the reset acts.
        valid maps before reset (run r19).
 
        Testbench run ``stale_memory``, in which the SRAM models take chosen
-       contents from the run's plusargs before the first reset: every factor
-       word holds a stale row (each coefficient -241 + 240j) and every target
+       contents from the run's plusargs once the power-up reset holds every
+       level (after the 5th ``clk_core`` edge, row T2): every factor word
+       holds a stale row (each coefficient -241 + 240j) and every target
        word a stale target that the refit accepts. Until the first commit,
        every tag and antenna of every slice must pass unchanged, with the
        estimator and the refit engine enabled, and ``LOADED0`` to ``7`` must
        read 0. The first committed profile of each slice must then give the
        model's samples, the stale row must be seen to change at least 95% of
-       the samples of tags still not loaded, and ``REFIT_CMD`` on a pair never
-       committed must give the stale target's factor. In the release run of
-       1.3 (run r19) it passed in sign-off's ``bench`` group on the RTL and
-       in its ``gatesim`` group on the synthesized and final netlists from
-       three random starts and from all ones, in each of the three sign-off
-       runs: ``lc_top`` (release 1.2's top), ``lc_top-eco1`` (release 1.3's
-       top) and ``lc_slice`` (the slice's netlists within the top's bench). It fails on a copy of the RTL whose core
-       reset sets the valid maps or a loaded bit, and with a target SRAM model
-       that ignores its plusarg. The factor contents cannot be seen at the
-       ports of a correct design, so only the run on the copy with set valid
-       maps shows that they were loaded. Wrong contents shifted in through
-       scan are not run
+       the samples of tags still not loaded, and every pair never committed
+       must give the stale target's factor when refitted (row T2). Release
+       1.3 (run r19) ran the earlier form of this run, which loaded the
+       contents at time 0 and refitted four pairs, in sign-off's ``bench``
+       and ``gatesim`` groups of ``lc_top``, ``lc_top-eco1`` and
+       ``lc_slice`` (the slice's netlists within the top's bench). That form
+       failed on a copy of the RTL whose core reset sets the valid maps or a
+       loaded bit, and with a target SRAM model that ignores its plusarg.
+       The factor contents cannot be seen at the ports of a correct design,
+       so only the run on the copy with set valid maps showed that they
+       were loaded. Wrong contents shifted in through scan are not run.
    * - R7
      - An access acknowledged by the core just before a core reset was
        reported as an error although it had taken effect, and a core reset
@@ -328,18 +329,51 @@ random contents or ones before the reset acts.
      - At power-up the register file's commit flop and pair register hold
        random values for the two edges that the reset synchronizer takes
        to assert, so the target memory can take one random word before the
-       reset reaches them. Release 1.3's bench run ``stale_memory``
-       expects every target word to keep its fill until the first commit,
-       and fails from one of sign-off's random starts of the base's
-       synthesized top (pair 104 written from seed1). Release 1.3's
-       netlists do the same when given that start.
+       reset reaches them. Release 1.5's bench run ``stale_memory``, which
+       loaded its stale words at time 0, expected every target word to keep
+       them until the first commit, and failed from one of sign-off's
+       random starts of the base's synthesized top (pair 104 written from
+       seed1). Release 1.3's netlists do the same when given that start.
      - medium
-     - Not fixed. The specification keeps target words across a core
-       reset, not across power-up, when an SRAM holds no defined data
-       anyway, and a gate on the write enable from the asynchronous reset
-       would break the reset crossing's structure and the rule that a
-       commit in flight at a core reset is written. The run stays open in
-       ``signoff/pending`` for ``lc_top-sp``.
-     - sign-off ``gatesim`` of ``lc_top-sp`` (open), and a run of release
-       1.3's synthesized top with seed1's start forced in, run r22
-
+     - The design is not changed: the interface promises target words
+       across a core reset, not across power-up, and a gate on the write
+       enable from the asynchronous reset would break the reset crossing's
+       structure and the rule that a commit in flight at a core reset is
+       written. Release 1.5.1 holds the run to the interface instead
+       (row T2), and ``doc/interface.rst`` states what the memories hold
+       after power-up and across a core reset (*Memory contents*).
+     - sign-off ``gatesim`` of ``lc_top-sp``, ``stale_memory`` from all four
+       starts of the synthesized and final netlists (seed1's start
+       included), run r24; in release 1.5 (run r22) a run of release 1.3's
+       synthesized top with seed1's start forced in
+   * - T2
+     - A run that only moved its fill later would still refit 4 of the 256
+       target pairs, so a design that writes the pair register's reset
+       value (pair 0) into the target memory in every core reset would pass
+       it. A run that fails any write while ``rst_core_n`` is low would fail
+       legal writes instead: a commit acknowledged before the reset, which
+       the interface completes, a held factor row in the first cycle of a
+       slice reset, and the power-up write of pair 104 from run r22's start.
+     - high
+     - The interface's reset table gives the edge from which a core reset
+       holds every level and no memory is written (the 5th ``clk_core``
+       edge after ``rst_core_n`` falls). The SRAM models load the stale
+       words at the falling edge after it (``+fill_edge=5``), with
+       ``rst_core_n`` still low, and the run fails if the edge lies before
+       it or after the power-up reset. After the checks before the first
+       commit, pair 40 of each slice is refitted and its factor read back
+       against the model, then every other pair never committed (244 more,
+       248 in all, pair 0 included) is refitted back to back. None may be
+       rejected, every pair must then read as loaded, and every antenna of
+       every such pair must give the stale target's factor on at least one
+       bit-exact sample.
+     - testbench run ``stale_memory`` in sign-off's ``bench`` and
+       ``gatesim`` groups of all eight configurations, run r24. Planted
+       faults ``write_enable_in_reset`` (the target write enable left on
+       while the core is held in reset, writing the cleared staging buffer
+       to pair 0) and ``other_pair_in_reset`` (a write of pair 77 during
+       the reset) in sign-off ``faults`` of ``lc_top`` and ``lc_top-sp``,
+       each named against this run. The legal writes pass: a commit
+       acknowledged just before a core reset is written in run
+       ``reset_core`` (six of seven trials take effect without ``reg_err``),
+       and the power-up write of pair 104 in ``gatesim`` from seed1
