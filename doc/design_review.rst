@@ -13,9 +13,8 @@ release 1.5's spare-cell base and its metal-only change, and row T2 from
 the plan of release 1.5.1, which corrected the bench run ``stale_memory``.
 
 The testbench runs named below run in CI (``make test``, through sign-off's
-``bench`` check on the RTL) and again in the closing run (run r21, at both
-grades), where
-sign-off's ``gatesim`` check repeats every run on the synthesized and on
+``bench`` check on the RTL) and again in the release run (run r24, in all
+eight configurations), where sign-off's ``gatesim`` check repeats every run on the synthesized and on
 the final netlist of each level, from three random starts and from all
 ones. Those starts also fill both SRAM models and every register with
 random contents or ones before the reset acts.

@@ -56,6 +56,10 @@ alone, and its timing must then be redone with the changed top's Liberty
 and parasitics. Cells, fill, taps and every layer from V4 up stay the
 base's.
 
+Release 1.5.1 corrects a testbench run and changes no view: its hand-offs
+equal release 1.5's but for the time stamps in GDS and SPEF files (run
+r24), so a chip keeps the views it took from 1.5.
+
 Software tells the builds apart by ``ID`` as far as their functions differ.
 Release 1.3, the 1.125 GHz grade and the base all read 0x4C430002, since
 they share one function. The changed top reads 0x4C430003. A chip's records

@@ -1,6 +1,67 @@
 Releases
 ========
 
+1.5.1
+-----
+
+Release 1.5.1 is release 1.5 with its top bench's ``stale_memory`` run held
+to the interface. No design, flow, layout or view changes. The interface
+now states what the memories hold after power-up and across a core reset,
+and gives the 5th ``clk_core`` edge after ``rst_core_n`` falls as the edge
+from which a core reset holds every level and no memory is written
+(``doc/interface.rst``, *Memory contents*). The run's SRAM models load the
+stale words after that edge (``+fill_edge=5``), so the power-up write of a
+random target word, a commit acknowledged just before a reset and a held
+factor row all come before the load, and the run then refits every target
+pair never committed, 248 of 256, and checks each antenna of each through
+the stale target's factor (*Design review*, rows S6 and T2). Two planted
+writes into the target memory during a core reset are sign-off faults of
+``lc_top`` and ``lc_top-sp``, caught by this run; release 1.5's run passed
+with either.
+
+The release run (run r24) on a clean clone of commit e6dd1eb with an empty
+build folder and home folder ran three chains side by side::
+
+    make signoff PNR_THREADS=4 SIGNOFF_FLAGS=--release
+    make eco-count-clear PNR_THREADS=4
+    make eco-count-clear-signoff SIGNOFF_FLAGS=--release
+    make handoff
+    make check-handoff
+    make eco-count-clear-handoff
+    make eco-count-clear-check-handoff
+    make signoff GRADE=g1125 PNR_THREADS=4 SIGNOFF_FLAGS=--release
+    make handoff GRADE=g1125
+    make check-handoff GRADE=g1125
+    make grade-compare-handoff GRADE=g1125
+    make signoff VARIANT=sp PNR_THREADS=4 SIGNOFF_FLAGS=--release
+    make eco-count-saturate VARIANT=sp
+    make eco-count-saturate-signoff VARIANT=sp SIGNOFF_FLAGS=--release
+    make handoff VARIANT=sp
+    make check-handoff VARIANT=sp
+    make eco-count-saturate-handoff VARIANT=sp
+    make eco-count-saturate-check-handoff VARIANT=sp
+    make grade-compare-handoff VARIANT=sp
+
+Every DEF came out byte for byte as in run r23. ``lc_slice``, ``lc_top``,
+``lc_top-eco1``, ``lc_slice-g1125``, ``lc_top-g1125``, ``lc_slice-sp``,
+``lc_top-sp`` and ``lc_top-eco2`` ended SIGNOFF PASS with ``--release``,
+with ``signoff/pending`` empty, and their figures repeat run r23's but the
+simulators' times. Every hand-off passed its check, and its views equal
+release 1.5's but the time stamps of GDS and SPEF files, so a chip that
+took release 1.5's views takes 1.5.1's as they are. The bench files
+(``tb/lc_top_tb.sv``, ``tb/lc_top_tests.svh``, ``eco/count_clear/tb.patch``)
+of commit e6dd1eb are the ones to lock.
+
+Open or estimated
+~~~~~~~~~~~~~~~~~
+
+- The run loads one word into every address of each SRAM and loads it at
+  the power-up reset only; a later core reset's writes are checked by
+  ``reset_core``.
+- It now takes 192 us of the bench's 400 us watchdog.
+- Everything listed as open for 1.5 stays open, but for ``lc_top-sp``,
+  which is closed.
+
 1.5
 ---
 
@@ -97,7 +158,7 @@ Open or estimated
   reaches the register file. Release 1.3's netlists do the same from that
   start. The specification promises the target words across a core reset
   only, so the design is unchanged and the item stays in
-  ``signoff/pending`` (*Design review*, row S6).
+  ``signoff/pending`` (*Design review*, row S6). Closed in 1.5.1.
 - The reject count's saturation is shown in the refit engine's unit bench
   only. The wrap of a count in the cycle of a clear stays unrun for release
   1.3 and the base, and the changed top cannot wrap.

@@ -18,68 +18,72 @@ pictures of both levels after routing.
 
 ## Status
 
-Release 1.5: release 1.3 and its 1.125 GHz grade (`g1125`) as release 1.4
-has them, and a spare-cell base of release 1.3 at 1.0625 GHz (`make
-VARIANT=sp`) with the first metal-only change on it, `count_saturate`
+Release 1.5.1: release 1.5 with its top bench's `stale_memory` run held to
+the interface. Release 1.5 is release 1.3 and its 1.125 GHz grade (`g1125`)
+as release 1.4 has them, and a spare-cell base of release 1.3 at 1.0625 GHz
+(`make VARIANT=sp`) with the first metal-only change on it, `count_saturate`
 (`eco/count_saturate`), which stops the estimator's three outcome counts
 and the refit engine's reject count at all ones and sets `ID` to
 0x4C430003 (`doc/interface.rst`, count registers). The base has release
 1.3's function, dies, pins and grids, 635 spare cells at the top and 248 in
 each slice, and its revision bits on tie cells; the change takes 80 of its
 spares and new wiring on M1 to M4 alone, with every cell and every layer
-from V4 up as the base has it. The release run (run r23) on a clean clone
-of commit 05a599b with an empty build folder and an empty home folder
-rebuilt release 1.3 and the grade byte for byte as runs r19 and r21 built
-them, and ended SIGNOFF PASS for `lc_slice`, `lc_top`, `lc_top-eco1`,
-`lc_slice-g1125`, `lc_top-g1125`, `lc_slice-sp` and `lc_top-eco2`, also with
-`--release`. **`lc_top-sp` ends SIGNOFF OPEN**: one gate-level run of the
-locked testbench, `stale_memory` from one random start, fails on the base's
-synthesized top, because at power-up the target memory can take one random
-word before the synchronized reset reaches the register file; release
-1.3's netlists do the same from that start (Design review, row S6;
-`signoff/pending`). Every own check passed at both levels of the base and
-on the changed top, and the hand-offs of the base and of the changed top
-passed their checks. The base's LEFs and pin orders equal release 1.3's byte
-for byte; the changed top's LEF holds the same PIN blocks and lines with
-`VDD` and `VSS` listed first, since the changed top is read back from DEF,
-and its check passed by content after run r23 (`handoff_same.py --lef`).
+from V4 up as the base has it. Release 1.5.1 changes no design, flow or
+layout. Its `stale_memory` run loads the stale SRAM words once the power-up
+reset holds every level (after the 5th `clk_core` edge, the edge that the
+interface's reset table now gives) and refits every target pair never
+committed, 248 of 256, where it refitted 4 (Design review, rows S6 and
+T2). The release run (run r24) on a clean clone of commit e6dd1eb with an
+empty build folder and an empty home folder rebuilt release 1.3, the grade,
+the base and the change with every DEF byte for byte as run r23 built it,
+and ended **SIGNOFF PASS with `--release` for all eight configurations**:
+`lc_slice`, `lc_top`, `lc_top-eco1`, `lc_slice-g1125`, `lc_top-g1125`,
+`lc_slice-sp`, `lc_top-sp` and `lc_top-eco2`, with `signoff/pending`
+empty. Every own check of `make signoff` passed at each level of each build,
+and every hand-off was rebuilt and passed its check, with every view equal
+to run r23's but the time stamps in GDS and SPEF files.
 `rtl/` holds release 1.2's RTL; release 1.3's is `rtl/` with
 `eco/count_clear/rtl.patch`, the base's adds `variants/sp/rtl.patch`, and
 the change adds `eco/count_saturate/rtl.patch`. Figures that rest on the
-SRAMs' typical-only views are estimates. The figures below are run r23's,
-release 1.3's first, then the base's, then the changed top's where it
-differs; the grade's are in run r23's record.
+SRAMs' typical-only views are estimates. The figures below are run r24's,
+which repeated every sign-off figure of run r23's `--release` runs but
+the simulators' times, release 1.3's first, then the base's, then the
+changed top's where it differs; the grade's are in run r24's record.
 
 | target | limit | lc_slice, 1.3 / base | lc_top, 1.3 / base / change | run |
 |---|---|---|---|---|
-| core clock, setup at SS, func | 941.176 ps, slack >= 0 | +30.6 / +37.2 ps | +30.0 / +28.6 / +28.6 ps | r23, sign-off, extracted, 5% derates |
-| hold at FF, func | slack >= 0 with 8 ps uncertainty | +8.5 / +7.6 ps | +8.5 / +7.7 / +7.7 ps | r23, sign-off |
-| scan shift at 100 MHz, setup at SS | slack >= 0 | +4,405 / +4,416 ps | +643 / +666 / +666 ps | r23, sign-off |
-| flat timing across both levels | slack >= 0 | | setup +30.0 / +28.6 ps (SS), hold +8.5 / +7.6 ps (FF) | r23, own check |
-| throughput and latency | 1000 samples per 1000 cycles, at most 8 cycles | 1000, 8 | 1000, 8 | r23, testbench workload |
-| cells, synthesized | planned 12,200 and 20,200 | 12,161 / 12,161 | 20,118 / 20,175 / 20,169 of its own | r23, sign-off size |
-| cells, placed | about 117,000 in all (first estimate) | 13,351 / 13,572 | 31,330 / 32,109 / 32,109 of its own | r23 |
-| spare cells | about 2% of the placed cells, every kind within 20 um of every register | 248, worst 16.9 um | 635 and 16 revision twins, worst 17.1 um; 80 used by the change | r23, `make check-spares` |
-| cell area, placed | | 2,062.4 / 2,095.0 um2 | 4,544.1 / 4,522.9 um2 of its own | r23, sign-off |
-| die area | 5,641 and 40,520 um2 | 5,640.7 um2 at both | 40,519.8 um2 at all | r23, sign-off goals |
-| static IR drop (estimate) | 2% per rail, shared 0.3% and 1.7% | VDD 0.143 / 0.164%, VSS 0.151 / 0.161% | VDD 1.256 / 1.258%, VSS 1.153 / 1.151% | r23, sign-off |
-| SLVT share of final cells | at most 28% | 9.3 / 9.5% | 4.7 / 2.0% | r23, own check |
-| global route against signed-off slack | mean 15 ps, 95th percentile 35 ps | 1.9 and 4.1 / 2.3 and 4.3 ps | 3.1 and 8.6 (1.2's top) / 9.3 and 14.1 ps | r23, own check |
-| stage margins | set from the run's own correlation, and met | derived and met | derived and met; the base's clock tree at 25 ps (run r22) | r23, `make margins-derived stage-margins` |
-| power on the workload at TT (estimate) | | 19.9 / 20.0 mW | 111.2 / 110.6 / 110.6 mW, slices included | r23, sign-off |
-| DRC and LVS | no error beyond a stock block's | pass | pass | r23, sign-off (DRC on sampled windows, see below) |
-| metal-only change on the base (1.5) | no cell added, removed, moved or resized; M5 to M9 and V4 to V8 frozen | | 0, 0, 0, 0; 182 nets rerouted (at most 300); every frozen item unchanged | r23, sign-off of `lc_top-eco2` |
-| line and branch coverage | at least 90% | 99.1% and 98.5% | 99.6% and 99.2% | r23, sign-off |
-| mutants caught, all and control | 85% and 70% | 100% and 95% | 100% and 95%; 14 of 14 planted mutants of `count_saturate` | r23, sign-off |
-| hand-off | LEFs and pin orders equal release 1.3's | equal | base equal; changed top equal but for the order of its PIN blocks | r23, `make grade-compare-handoff VARIANT=sp`, `make eco-count-saturate-check-handoff VARIANT=sp` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at both | 1.3 and the change SIGNOFF PASS; the base's top SIGNOFF OPEN (one gate-level run) | r23, also with `--release` |
+| core clock, setup at SS, func | 941.176 ps, slack >= 0 | +30.6 / +37.2 ps | +30.0 / +28.6 / +28.6 ps | r24, sign-off, extracted, 5% derates |
+| hold at FF, func | slack >= 0 with 8 ps uncertainty | +8.5 / +7.6 ps | +8.5 / +7.7 / +7.7 ps | r24, sign-off |
+| scan shift at 100 MHz, setup at SS | slack >= 0 | +4,405 / +4,416 ps | +643 / +666 / +666 ps | r24, sign-off |
+| flat timing across both levels | slack >= 0 | | setup +30.0 / +28.6 ps (SS), hold +8.5 / +7.6 ps (FF) | r24, own check |
+| throughput and latency | 1000 samples per 1000 cycles, at most 8 cycles | 1000, 8 | 1000, 8 | r24, testbench workload |
+| cells, synthesized | planned 12,200 and 20,200 | 12,161 / 12,161 | 20,118 / 20,175 / 20,169 of its own | r24, sign-off size |
+| cells, placed | about 117,000 in all (first estimate) | 13,351 / 13,572 | 31,330 / 32,109 / 32,109 of its own | r24 |
+| spare cells | about 2% of the placed cells, every kind within 20 um of every register | 248, worst 16.9 um | 635 and 16 revision twins, worst 17.1 um; 80 used by the change | r24, `make check-spares` |
+| cell area, placed | | 2,062.4 / 2,095.0 um2 | 4,544.1 / 4,522.9 um2 of its own | r24, sign-off |
+| die area | 5,641 and 40,520 um2 | 5,640.7 um2 at both | 40,519.8 um2 at all | r24, sign-off goals |
+| static IR drop (estimate) | 2% per rail, shared 0.3% and 1.7% | VDD 0.143 / 0.164%, VSS 0.151 / 0.161% | VDD 1.256 / 1.258%, VSS 1.153 / 1.151% | r24, sign-off |
+| SLVT share of final cells | at most 28% | 9.3 / 9.5% | 4.7 / 2.0% | r24, own check |
+| global route against signed-off slack | mean 15 ps, 95th percentile 35 ps | 1.9 and 4.1 / 2.3 and 4.3 ps | 3.1 and 8.6 (1.2's top) / 9.3 and 14.1 ps | r24, own check |
+| stage margins | set from the run's own correlation, and met | derived and met | derived and met; the base's clock tree at 25 ps (run r22) | r24, `make margins-derived stage-margins` |
+| power on the workload at TT (estimate) | | 19.9 / 20.0 mW | 111.2 / 110.6 / 110.6 mW, slices included | r24, sign-off |
+| DRC and LVS | no error beyond a stock block's | pass | pass | r24, sign-off (DRC on sampled windows, see below) |
+| metal-only change on the base (1.5) | no cell added, removed, moved or resized; M5 to M9 and V4 to V8 frozen | | 0, 0, 0, 0; 182 nets rerouted (at most 300); every frozen item unchanged | r24, sign-off of `lc_top-eco2` |
+| line and branch coverage | at least 90% | 99.1% and 98.5% | 99.6% and 99.2% | r24, sign-off |
+| mutants caught, all and control | 85% and 70% | 93.3% and 85% at both | 100% and 95% / 100% and 100% / 100% and 95%; 14 of 14 planted mutants of `count_saturate` | r24, sign-off with `--release` (its own draw) |
+| hand-off | LEFs and pin orders equal release 1.3's | equal | base equal; changed top equal but for the order of its PIN blocks | r24, `make grade-compare-handoff VARIANT=sp`, `make eco-count-saturate-check-handoff VARIANT=sp` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at both | SIGNOFF PASS at all three; 2 of 2 planted writes during a core reset caught at 1.2's top and the base's | r24, with `--release` |
 
 The layout picture of the changed top, with its spare clusters, the spares
 that the change used and its new wiring, is
 `doc/images/lc_top_eco_count_saturate.png` (run r23).
 
-Closed: the spare-cell base signed off at both levels but for one
-gate-level run at the top, its spare plan met at both levels and its
+Closed: the stale-memory run held to the interface, loading its words
+after the edge from which a core reset holds every level and refitting all
+248 pairs never committed, with two planted writes during a reset caught
+by it, and all eight configurations signed off with `--release` on
+rebuilt, byte-equal layouts (run r24); the spare-cell base signed off at
+both levels, its spare plan met at both levels and its
 synthesized top proved equal to release 1.3's RTL, and the metal-only change
 `count_saturate` signed off on it with every cell and every layer from V4 up
 frozen, both hand-offs checked and shown equal to release 1.3's in LEFs
@@ -105,15 +109,15 @@ too.
 
 Open and known weaknesses:
 
-- `lc_top-sp` is open on one gate-level run: from sign-off's first random
-  start the base's synthesized top has `commit` at 1 and `command_pair` at
-  104 when the first clock edge comes, before the two-edge synchronized
-  reset reaches them, so the target memory takes one random word at a pair
-  that the locked `stale_memory` run later refits (run r22). Release 1.3's
-  netlists do the same given that start and pass only by their starts. The
-  specification keeps target words across a core reset only, and a gate
-  from the asynchronous reset would break the reset crossing's structure,
-  so the design is not changed (Design review, row S6).
+- The stale-memory run loads one word into every address of each SRAM, so
+  a write of that same word goes unseen, and it loads them at the power-up
+  reset only: writes during a later core reset are checked by the
+  `reset_core` run's commits that meet a reset, not against stale words.
+  The load edge counts the SRAM models' own clock from time 0, which is
+  `clk_core` in every netlist built so far. The two planted writes during a
+  reset are sign-off faults of `lc_top` and `lc_top-sp` only, although the
+  same run is in every configuration's bench. The run now ends at 192 us of
+  the bench's 400 us watchdog (run r24).
 - The reject count's saturation, its clear at all ones and its faults are
   shown only in the refit engine's unit bench, which sets the count near all
   ones through the engine's register (65,535 rejects are past the bench's
@@ -153,8 +157,7 @@ Open and known weaknesses:
   slice); both pass. The stage's 1 ps guard on hold comes from the top's
   demonstration alone.
 - A count's wrap at its largest value in the cycle of a clear, and wrong
-  SRAM contents shifted in through scan, are not run. The stale-memory run
-  loads one chosen word into every address of each SRAM.
+  SRAM contents shifted in through scan, are not run.
 - Placement's own figures swing with the clock tree's repair, which resizes
   most of the placed netlist (run r20), so they set no margin. The grade
   gives placement a margin from its estimate of the signed-off layout
