@@ -48,7 +48,8 @@ the change adds `eco/count_saturate/rtl.patch`. Figures that rest on the
 SRAMs' typical-only views are estimates. The figures below are run r24's,
 which repeated every sign-off figure of run r23's `--release` runs but
 the simulators' times, release 1.3's first, then the base's, then the
-changed top's where it differs; the grade's are in run r24's record.
+changed top's where it differs; the grade's are in run r23's record and
+repeat in run r24.
 
 | target | limit | lc_slice, 1.3 / base | lc_top, 1.3 / base / change | run |
 |---|---|---|---|---|
