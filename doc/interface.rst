@@ -225,7 +225,7 @@ Slice ports (``lc_slice``)
      - out
      - 1
      - west
-     - a profile is held and not yet written, or the slice is in reset
+     - a profile is held and not yet written, or the slice is in reset (cycles in `Factor write port`_)
    * - ``tap_valid``, ``tap_ant``, ``tap_tag``, ``tap_i``, ``tap_q``
      - out
      - 1, 2, 6, 16, 16
@@ -286,7 +286,8 @@ Frames are numbered from 0 after a slice reset, at each valid antenna-0
 sample. Every sample of a frame whose number is a multiple of 2^``cfg_decim``
 is shown on the tap one cycle before it leaves the slice: ``tap_valid`` is high
 with ``tap_ant``, ``tap_tag`` and the impairment n in ``tap_i`` and
-``tap_q``. The tap's data outputs hold while ``tap_valid`` is low. Samples
+``tap_q``. The tap's data outputs (``tap_ant``, ``tap_tag``, ``tap_i``,
+``tap_q``) hold while ``tap_valid`` is low. Samples
 before the first frame are not tapped. ``cfg_decim`` is sampled with each
 antenna-0 link sum, at the edge that captures it.
 
@@ -305,7 +306,8 @@ the specification's datapath arithmetic (section "Datapath arithmetic").
 
 Word 0 is taken only while ``fw_busy`` is low, and its ``fw_addr[9:4]`` names
 the profile; the profile field of later words is ignored. Words 1 to 11 are
-taken after word 0 in any order, and words 12 to 15 are dropped. The top
+taken after word 0 in any order, each once per profile, and words 12 to 15
+are dropped. The top
 sends the twelve words back to back, sharing ``fw_addr`` and ``fw_data``
 between the slices with one ``fw_valid`` each.
 
@@ -313,8 +315,10 @@ between the slices with one ``fw_valid`` each.
 after row 3 is written into the factor memory. A row is written as soon as its
 three words are held, in a cycle in which no link sum is read. When row 3 is
 written the profile becomes valid. The top sends a new profile only while
-``fw_busy`` is low. ``fw_busy`` is high while ``rst_n`` is low and in the cycle
-after it rises, and words sent then are dropped.
+``fw_busy`` is low. ``fw_busy`` is high in each cycle that follows an edge at
+which ``rst_n`` is low, which runs from the second cycle of a reset to the
+first cycle after it. Words sent while ``rst_n`` is low, or in those cycles,
+are dropped.
 
 Generator seeds
 ---------------
@@ -343,7 +347,8 @@ and ``reg_err`` hold until the next answer, and ``reg_rdata`` is 0 for a
 write. A write to a read-only register has no effect and no error, except on
 the two count registers ``REFIT_REJECTS`` and ``EST_COUNTS`` (access RO/WC),
 where a write of any value clears the counts. An access
-reaches the core at the ``clk_core`` edge at which the core end applies it. A read
+reaches the core at the ``clk_core`` edge at which the core end applies it.
+Reads and writes take the same number of cycles to reach it. A read
 takes the values held before that edge, so an update made at the same edge
 is seen only by a later read. ``reg_err`` is high for an address that is
 not in the map, and for any access that reaches the core while it is in reset.
@@ -367,8 +372,8 @@ Addresses are word addresses. Reset values are those after a core reset.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C430002
-     - block identifier (bits 31:16, 0x4C43) and version (bits 15:0); 0x4C430003 with ``count_saturate``
+     - 0x4C430002, 0x4C430003 with ``count_saturate``
+     - block identifier (bits 31:16, 0x4C43) and version (bits 15:0)
    * - 0x001
      - ``CTRL``
      - RW
@@ -496,9 +501,10 @@ count then reads 1, also when it stood at all ones. Bits 23:16 of
 moved.
 
 A pair is {slice[1:0], profile[5:0]}. Target values are numbered 0 to 15: values
-0 to 3 are the diagonal entries T00 to T33, and values 4 to 15 the real and
-imaginary parts of T10, T20, T21, T30, T31, T32 in that order, where Tij is
-the covariance of antenna i with the conjugate of antenna j.
+0 to 3 are the diagonal entries T00 to T33, values 4 and 5 the real and
+imaginary parts of T10, 6 and 7 those of T20, and so on to 14 and 15 for T32,
+in the order T10, T20, T21, T30, T31, T32, where Tij is the covariance of
+antenna i with the conjugate of antenna j.
 
 Where requests meet
 -------------------

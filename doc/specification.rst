@@ -240,7 +240,9 @@ exactly rounded value by more than one.
 
 The unit is pipelined as below. The uniform register sits beside the state
 and takes u of the state after the step, so the Gaussian of a step taken at
-edge E leaves the gauss register at edge E+5, a latency of five cycles.
+edge E leaves the gauss register at edge E+5, a latency of five cycles. At a
+load edge the state takes the seed words and the uniform register takes u of
+the old state's step, so the new sequence's first u is taken at the next edge.
 
 .. list-table::
    :header-rows: 1
@@ -327,8 +329,9 @@ the frame's impairments n0 to n3:
     P_ij.im += im(n_i) re(n_j) - re(n_i) im(n_j)
 
 A frame counts at its antenna-3 sample. The estimator computes one value a
-cycle, so it is busy for 16 cycles after a counted frame, and a frame whose
-antenna-3 sample arrives in that time is not counted. After 2^k counted frames it
+cycle, so it is busy for 16 cycles after a counted frame: a frame whose
+antenna-3 sample arrives 16 cycles or less after that of the counted frame is
+not counted. After 2^k counted frames it
 compares each value with the target T in exact integer arithmetic:
 
 ::
@@ -346,14 +349,21 @@ the target read. Both are compared live, so lowering one ends the watch at
 once. The cycle limit runs whether or not the slice has traffic, so an idle
 slice cannot hold the estimator. Clearing the estimator enable drops the pair
 in progress with no outcome. It then moves to the next loaded pair in
-round-robin order, reads its target, and starts again. With nothing loaded it
-waits.
+round-robin order, reads its target, and starts again. The move tests one pair
+of the loaded map a cycle, starting after the pair it left. With one pair
+loaded, the estimator asks for that pair's target at the 257th edge after the
+edge that records its outcome (256 tests, the last of them the pair itself,
+and one cycle to take the pair), and the read is made at the next edge unless
+a commit or a refit read comes first. With nothing loaded it waits.
 
 Refit engine
 ------------
 
 The engine scans the 256-bit request map round-robin, skipping pairs whose
-slice shows ``fw_busy``. For the pair it takes it clears the request bit,
+slice shows ``fw_busy``. Its scan too tests one pair a cycle. Each scan, the
+engine's of the request map and the estimator's of the loaded map, starts
+from pair 0 after a core reset and continues after the last pair tested, also
+when its enable is set again. For the pair it takes it clears the request bit,
 reads the target, computes the factor, and either rejects the target or sends
 the twelve words to the slice. The host sees the last pair, its factor words
 and the reject count in the registers. A refit is finished when its twelfth
@@ -405,9 +415,19 @@ Examples, in target LSBs:
 Each coefficient is rounded to the nearest integer. A coefficient that does
 not fit in 12 bits rejects the target. No semi-definite target needs one (the
 largest is about 1448), but a target that is accepted only because its
-negative pivots lie within their thresholds can give coefficients up to 2047. For a target whose pivots all lie clear of their thresholds, every coefficient
-is within 1 LSB of the exact factor's rounded value. The fixed-point detail is
-given in `Refit arithmetic`_.
+negative pivots lie within their thresholds can give coefficients up to 2047.
+
+For a target whose four pivots are all kept clear of their thresholds (above
+twice each), the factor before its final rounding gives L L^H within 0.05
+target LSB of A in every such target that the model has drawn; this is a
+figure of those draws (`Refit arithmetic`_), not a proven bound. A coefficient
+can still differ from the exact factor's rounded value by several LSB where a
+pivot is small against the entries before it, because that pivot divides the
+rounding of the earlier columns. The target 9383, 20679, 11642, 37655, 7637,
+-11358, -5000, 934, -5187, -2780, -1832, -1491, -2444, -4953, -5468, 10415
+(values 0 to 15), whose third pivot is about 1,600 in units of A while the
+squared magnitude of l21 is about 282,700, gives l33 = 443 where the exact
+factor has 441.27. The fixed-point detail is given in `Refit arithmetic`_.
 
 Refit arithmetic
 ~~~~~~~~~~~~~~~~
@@ -536,10 +556,26 @@ factorization with the same rules. Over the 390 targets of
 column, and every coefficient of the 335 accepted targets equals the rounded
 exact coefficient. Before rounding, the largest difference is 0.17 LSB, and
 0.0083 LSB over the 263 accepted targets whose pivots all lie clear of their
-thresholds (kept above 2 theta_j, zero within theta_j / 2). Over 1,187 such
-targets drawn at random in the model's tests, the largest difference before
-rounding is 0.18 LSB, so a rounded coefficient is off by 1 LSB only where
-the exact value lies that close to a half.
+thresholds (kept above 2 theta_j, zero within theta_j / 2). Over the 1,187
+such targets of the random draw in the model's tests, the largest difference
+before rounding is 0.18 LSB.
+
+Those two sets hold few small late pivots. ``model/refit_accuracy.py`` draws
+two more sets of a million targets each (run r25): four complex Gaussian
+vectors scaled as in the model's tests, and T = L L^H / 32 for a random
+lower-triangular L, which often has a small late pivot. In both sets every
+target whose pivots lie clear of their thresholds gets the same decision from
+both factorizations; 25 and 146 targets with a pivot near its threshold do
+not.
+Of the targets with four pivots kept clear (757,933 and 676,366), the factor
+before its final rounding gives L L^H within 0.048 and 0.032 target LSB of
+A. After rounding, the worst difference of L L^H from A is 73.4 and 90.1
+target LSB, the same as for the exact factor rounded. In the Gaussian set no
+rounded coefficient is more than 1 LSB from the exact factor's rounded value;
+in the second set 202 targets (one in 3,350) have one that is 2 to 13 LSB
+from it, because a small pivot divides the rounding of the coefficients
+before it, each held to 2^-12. The script also gives the figures of the two
+smaller sets above and of the example in `Refit engine`_.
 
 Register block
 --------------
