@@ -79,7 +79,13 @@ The layout picture of the changed top, with its spare clusters, the spares
 that the change used and its new wiring, is
 `doc/images/lc_top_eco_count_saturate.png` (run r23).
 
-Closed: the stale-memory run held to the interface, loading its words
+Closed: the specification's refit accuracy, which promised every
+coefficient of a target with clear pivots within 1 LSB of the exact
+factor's rounding, replaced by what the arithmetic holds, the `ID` reset
+value given for both builds, and nine behaviours that the specification
+and interface left open stated, each read in the RTL, with no change to
+the design, bench or layouts (run r25, commit 3c7eef5); the stale-memory
+run held to the interface, loading its words
 after the edge from which a core reset holds every level and refitting all
 248 pairs never committed, with two planted writes during a reset caught
 by it, and all eight configurations signed off with `--release` on
@@ -110,6 +116,18 @@ too.
 
 Open and known weaknesses:
 
+- The specification's bound on the refit factor, L L^H of the factor before
+  its final rounding within 0.05 target LSB of A for a target with four
+  clear kept pivots, is the largest figure of the model's draws, not a
+  proven bound; a rounded coefficient lay up to 13 LSB from the exact
+  factor's rounding in 202 of 676,366 such targets drawn from random
+  factors (run r25). The model tests and the top bench's factor check still
+  hold every coefficient of a clear target within 1 LSB of the exact
+  factor's rounding, which is true of their own targets only: a correct
+  design fails either check on the specification's example target.
+- A pair whose scan test is registered at the edge at which `CTRL` clears
+  the refit enable is still refitted in the next cycle; the specification
+  does not say so (found in reading the RTL for run r25).
 - The stale-memory run loads one word into every address of each SRAM, so
   a write of that same word goes unseen, and it loads them at the power-up
   reset only: writes during a later core reset are checked by the
